@@ -1231,6 +1231,18 @@ module pulse_compressor_tb;
     wait_reads();
     checkpoint("short pair 0 after a transmit");
 
+    // Pair 5 after pair 2 comes while the chain waits at a frame boundary, so the abort frame starts in
+    // the cycle after the discard. Its tag must free the buffer that pair 0 took for the next transmit.
+    for (int p = 0; p < 3; p++)
+      void'(push_pair(1, p, 192, 0));
+    pause_next(400);
+    void'(push_pair(1, 5, 192, 0));
+    status_expect.push_back(16'h2200 | 16'(tx_of(1)));
+    push_transmit(2, 1'b0);
+    wait_handovers(3);
+    wait_reads();
+    checkpoint("pair out of sequence at a frame boundary");
+
     run_status_overflow();
   endtask
 

@@ -125,7 +125,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 .PHONY: bench model check-model early ci
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 check-model:
 	python3 model/make_cases.py --check

@@ -54,6 +54,6 @@ The test command, which continuous integration runs on a clean clone:
 
     make ci
 
-It checks the model and the generated cases, runs `signoff run signoff/pulse_compressor.toml --only lock,design,bench,mutants`, runs the flow through placement with the memory-set and floorplan checks, and runs `signoff run --early` on the placed database.
+It checks the model and the generated cases, runs `signoff run signoff/pulse_compressor.toml --only lock,design,bench,coverage,mutants`, runs the flow through placement with the memory-set and floorplan checks, and runs `signoff run --early` on the placed database.
 
 Other targets: `make synth`, `make floorplan`, `make place` (stages with checkpoints in `build/pulse_compressor/`), `make model` (Murphi models, outside CI), `make bench`, `make early`. `THREADS` sets the thread count of each tool and `TWIDDLE_WIDTH` the twiddle width (10, accepted 10 to 14). `build/` may be a link to a cache folder; nothing under it is committed.

@@ -23,6 +23,28 @@ set core_ux [expr {double([$core xMax]) / $dbu}]
 set core_width [expr {$core_ux - $core_lx}]
 set axis_y [expr {double([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
 
+# Clock gates beside their registers
+# The placer pulls a clock gate toward its enable logic, which can lie far from the
+# registers that it clocks. One write-packer gate sat 1.5 mm from them and delayed their
+# clock by 1.4 ns. Each gate moves to the mean position of its registers before the
+# tree is built, and the enable wire takes the distance instead.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  if {!$count} continue
+  place_inst -name [$inst getName] -status PLACED \
+    -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+}
+
 # Clock cells
 # A clock cell at a point, driven by one net and driving a new net of the given name.
 # The cell takes the name with _buffer added, since a netlist cannot give a net and a

@@ -154,15 +154,11 @@ set halo 10.0
 cut_rows -halo_width_x $halo -halo_width_y $halo
 odb::dbDoubleProperty_create $block macro_halo $halo
 
-# The channels between facing delay lines are half blocked, so that only the macro-side
-# registers settle there and the butterflies stay above.
-foreach pair [list $forward_lines $inverse_lines] {
-  set lower [lindex $pair 0]
-  set box [$lower getBBox]
-  set blockage [odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] \
-    [expr {[$box yMax] + round($channel * $dbu)}]]
-  $blockage setMaxDensity 50
-}
+# The channels between facing delay lines stay open. The global placer keeps every cell
+# out of a placement blockage, even one with a density limit, and a half-blocked channel
+# came out empty, with the upper macros' registers and tie cells above them and 300
+# wires crossing each upper macro to its pins. Open, the pins pull those cells into the
+# channel.
 
 # Pins
 source constraints/pin_order.tcl

@@ -6,10 +6,96 @@ read_db $out/pdn.odb
 read_flow_constraints
 source $kit/setRC.tcl
 
+# Delay-line registers
+# Each delay line's registers go into the channel half on its macro's pin side, each
+# beside the macro pin that it reaches within three cells. A register between a pin and
+# the butterflies is pulled equally both ways, and the placer had put the upper macros'
+# registers above them, with 300 wires over each macro. They are held there while the
+# rest is placed around them, and legalized afterwards.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set halo [[odb::dbDoubleProperty_find $block macro_halo] getValue]
+set band 40.0
+
+proc macro_pin_x {start macro} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set level [list $start]
+  set seen [dict create $start 1]
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set next {}
+    foreach inst $level {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 8} continue
+        foreach other [$net getITerms] {
+          set cell [$other getInst]
+          if {$cell eq $macro} {
+            set box [$other getBBox]
+            return [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+          }
+          if {![dict exists $seen $cell]} {
+            dict set seen $cell 1
+            lappend next $cell
+          }
+        }
+      }
+    }
+    set level $next
+  }
+  return ""
+}
+
+set channel_registers {}
+set core_ly [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+foreach macro [macros_of RM_IHPSG13_1P_64x64_*] {
+  set prefix [string map {.u_line.u_macro .} [$macro getName]]
+  set box [$macro getBBox]
+  set lx [expr {double([$box xMin]) / $dbu}]
+  set ux [expr {double([$box xMax]) / $dbu}]
+  if {[$macro getOrient] eq "R0"} {
+    set y [expr {double([$box yMin]) / $dbu - $halo - $band}]
+  } else {
+    set y [expr {double([$box yMax]) / $dbu + $halo}]
+  }
+  set y [expr {$core_ly + ceil(($y - $core_ly) / 3.78) * 3.78}]
+
+  set targets {}
+  foreach inst [$block getInsts] {
+    if {![string match $prefix* [$inst getName]]} continue
+    if {[$inst findITerm CLK] eq "NULL"} continue
+    set x [macro_pin_x $inst $macro]
+    if {$x eq ""} {
+      set x [expr {($lx + $ux) / 2.0}]
+    }
+    lappend targets [list $x $inst]
+  }
+
+  # Four rows, every second one, filled in order of pin position without overlap
+  set ends [lrepeat 4 $lx]
+  foreach target [lsort -real -index 0 $targets] {
+    lassign $target x inst
+    set row 0
+    for {set index 1} {$index < 4} {incr index} {
+      if {[lindex $ends $index] < [lindex $ends $row]} {
+        set row $index
+      }
+    }
+    set x [expr {ceil(max($x, [lindex $ends $row]) / 0.48) * 0.48}]
+    set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+    lset ends $row [expr {$x + $width}]
+    place_inst -name [$inst getName] -location [list $x [expr {$y + $row * 2 * 3.78}]] -status FIRM
+    lappend channel_registers $inst
+  }
+}
+puts "place: [llength $channel_registers] delay-line registers held in the channels"
+
 # Global placement
 # The free area outside the macros is filled to about 30%, so a target density of 0.6
 # keeps clusters loose enough for the tree and hold cells that follow.
 global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
+foreach inst $channel_registers {
+  $inst setPlacementStatus PLACED
+}
 
 # Scan chains
 source flow/scan.tcl

@@ -30,6 +30,19 @@ set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 
+# Metal4 over the macros
+# A macro's Metal4 holds its upright supply pins and obstructions, and the gaps between
+# them are narrower than the router can use cleanly. Left open, the wires that cross the
+# upper delay lines ended in about 1,300 shorts and spacing markers there that no pass
+# cleared. Blocked, those wires cross on TopMetal1 or go round.
+set block [ord::get_db_block]
+set metal4 [[[ord::get_db] getTech] findLayer Metal4]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
 # Global route
 # The router stops with an error on any overflow.
 global_route -congestion_iterations 100 -congestion_report_file $out/congestion.rpt -verbose

@@ -37,11 +37,12 @@ $(eval $(call stamp,pdn,,flow/common.tcl flow/pdn.tcl $(BUILD)/floorplan.odb))
 $(eval $(call stamp,place,,flow/common.tcl flow/place.tcl flow/scan.tcl constraints/func.sdc $(BUILD)/pdn.odb))
 $(eval $(call stamp,cts,,flow/common.tcl flow/cts.tcl constraints/func.sdc $(BUILD)/place.odb))
 $(eval $(call stamp,route,,flow/common.tcl flow/route.tcl constraints/func.sdc $(BUILD)/cts.odb))
-$(eval $(call stamp,gds,,scripts/stream_gds.py $(BUILD)/final.odb))
-$(eval $(call stamp,views,,flow/common.tcl flow/views.tcl constraints/func.sdc $(BUILD)/final.odb))
+$(eval $(call stamp,eco,,flow/common.tcl flow/eco.tcl constraints/func.sdc $(BUILD)/final.odb))
+$(eval $(call stamp,gds,,scripts/stream_gds.py $(BUILD)/eco.odb))
+$(eval $(call stamp,views,,flow/common.tcl flow/views.tcl constraints/func.sdc $(BUILD)/eco.odb))
 
 # Stages
-.PHONY: all kit memcheck synth floorplan pdn place cts route gds views picture check-floorplan ci-flow clean FORCE
+.PHONY: all kit memcheck synth floorplan pdn place cts route eco gds views picture check-floorplan ci-flow clean FORCE
 
 all: place
 
@@ -84,9 +85,15 @@ route: $(BUILD)/final.odb
 $(BUILD)/final.odb: $(BUILD)/stamps/route
 	$(STAGE_ENV) $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log
 
-gds: $(BUILD)/final.gds
-$(BUILD)/final.gds: $(BUILD)/stamps/gds
-	OUT=$(BUILD) klayout -b -r scripts/stream_gds.py 2>&1 | tee $(BUILD)/logs/gds.log
+# Timing ECO on the routed database
+eco: $(BUILD)/eco.odb
+$(BUILD)/eco.odb: $(BUILD)/stamps/eco
+	$(STAGE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log
+
+gds: $(BUILD)/views/pulse_compressor.gds
+$(BUILD)/views/pulse_compressor.gds: $(BUILD)/stamps/gds
+	mkdir -p $(@D)
+	DEF=$(BUILD)/eco.def GDS=$@ klayout -b -r scripts/stream_gds.py 2>&1 | tee $(BUILD)/logs/gds.log
 	test -s $@
 
 # Hand-off views
@@ -152,12 +159,12 @@ signoff:
 	done
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
-	BUILD=$(BUILD) scripts/scan_shift_sim.sh $(BUILD)/final.odb || status=1; \
+	BUILD=$(BUILD) scripts/scan_shift_sim.sh $(BUILD)/eco.odb || status=1; \
 	scripts/x_check.sh || status=1; \
 	scripts/check_memory_set.sh || status=1; \
-	CLOCK_ODB=$(BUILD)/final.odb $(STAGE_ENV) $(OPENROAD) scripts/clock_report.tcl \
+	CLOCK_ODB=$(BUILD)/eco.odb $(STAGE_ENV) $(OPENROAD) scripts/clock_report.tcl \
 	  2>&1 | tee $(BUILD)/logs/clock_report.log || status=1; \
-	CHECK_ODB=$(BUILD)/final.odb $(STAGE_ENV) $(OPENROAD) scripts/check_floorplan.tcl \
+	CHECK_ODB=$(BUILD)/eco.odb $(STAGE_ENV) $(OPENROAD) scripts/check_floorplan.tcl \
 	  2>&1 | tee $(BUILD)/logs/check_floorplan_final.log || status=1; \
 	exit $$status
 

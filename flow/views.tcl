@@ -8,7 +8,7 @@ if {![info exists ::env(CORNER)]} {
 
   # Abstract, netlist and constraints
   read_kit_libraries
-  read_db $out/final.odb
+  read_db $out/eco.odb
   write_abstract_lef -bloat_occupied_layers $views/pulse_compressor.lef
   write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} \
     $views/pulse_compressor.v
@@ -30,7 +30,7 @@ if {![info exists ::env(CORNER)]} {
   foreach lib [lsort [glob $kit/lib/RM_*_${corner}_*.lib]] {
     read_liberty $lib
   }
-  read_db $out/final.odb
+  read_db $out/eco.odb
 
   # Parasitics
   # The kit's extraction rules are nominal. Capacitance is taken 12% higher at the slow

@@ -1,6 +1,6 @@
 # Clock report: insertion delay and skew of each clock, and each macro's clock against its registers
 source flow/common.tcl
-set database [expr {[info exists ::env(CLOCK_ODB)] ? $::env(CLOCK_ODB) : "$out/final.odb"}]
+set database [expr {[info exists ::env(CLOCK_ODB)] ? $::env(CLOCK_ODB) : "$out/eco.odb"}]
 
 define_corners slow fast
 foreach corner {slow fast} {

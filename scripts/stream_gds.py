@@ -7,7 +7,8 @@ import sys
 import pya
 
 kit = os.path.abspath("build/kit")
-out = os.environ["OUT"]
+def_path = os.environ["DEF"]
+gds_path = os.environ["GDS"]
 top_name = "pulse_compressor"
 
 # DEF reader
@@ -23,7 +24,7 @@ config.lef_files = [f"{kit}/lef/sg13g2_tech.lef", f"{kit}/lef/sg13g2_stdcell.lef
     sorted(glob.glob(f"{kit}/lef/RM_*.lef"))
 
 layout = pya.Layout()
-layout.read(f"{out}/final.def", options)
+layout.read(def_path, options)
 top = layout.cell(top_name)
 
 # Cell layouts
@@ -60,5 +61,5 @@ for index in result.layer_indexes():
 
 if errors:
     sys.exit(1)
-result.write(f"{out}/final.gds")
-print(f"stream_gds: {out}/final.gds, {sum(1 for _ in result.each_cell())} cells")
+result.write(gds_path)
+print(f"stream_gds: {gds_path}, {sum(1 for _ in result.each_cell())} cells")

@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/pulse_compressor/synth.v"
-odb = "build/pulse_compressor/final.odb"
-gds = "build/pulse_compressor/final.gds"
+odb = "build/pulse_compressor/eco.odb"
+gds = "build/pulse_compressor/views/pulse_compressor.gds"
 
 # Modes
 [[mode]]

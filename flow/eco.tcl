@@ -1,0 +1,202 @@
+# Timing ECO on the routed database: repair on extracted parasitics, then an incremental route
+source flow/common.tcl
+
+define_corners slow fast
+foreach corner {slow fast} {
+  read_liberty -corner $corner [glob $kit/lib/sg13g2_stdcell_${corner}_*.lib]
+  foreach lib [lsort [glob $kit/lib/RM_*_${corner}_*.lib]] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $out/final.odb
+source $kit/setRC.tcl
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+
+set block [ord::get_db_block]
+
+proc report_timing_line {label} {
+  puts [format "eco: %s, setup WNS %.3f ns TNS %.3f ns (slow), hold WNS %.3f ns (fast) %.3f ns (slow)" \
+    $label [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] \
+    [worst_slack -min -corner fast] [worst_slack -min -corner slow]]
+}
+
+# Extracted parasitics
+# The kit's rules are nominal. Sign-off extracts about 11% above them at the slow corner
+# and below them at the fast one, so resistance and capacitance are scaled by 1.12 and
+# 0.88 before each corner's file is written.
+proc extract_corners {name} {
+  global out
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+  adjust_rc -res_factor 1.12 -cc_factor 1.12 -gndc_factor 1.12
+  write_spef $out/${name}_slow.spef
+  adjust_rc -res_factor [expr {0.88 / 1.12}] -cc_factor [expr {0.88 / 1.12}] \
+    -gndc_factor [expr {0.88 / 1.12}]
+  write_spef $out/${name}_fast.spef
+  read_spef -corner slow $out/${name}_slow.spef
+  read_spef -corner fast $out/${name}_fast.spef
+}
+
+extract_corners routed
+report_timing_line "routed"
+
+# Cells before the repair
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Fill comes out so that new and resized cells find room beside their old places
+remove_fillers
+global_route -start_incremental
+
+# Clock fanout
+# The tree builder left two gated roots driving 16 buffers, against the kit's fanout
+# limit of 8, which binds clock nets too. Their loads are split by position into groups
+# of eight, each behind a buffer of its own at the group's centre.
+set splits 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if {$driver eq "" || [llength $loads] <= 8} continue
+  set loads [lsort -integer -index 0 $loads]
+  set groups [expr {int(ceil([llength $loads] / 8.0))}]
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set name [$net getName]_split_$group
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] ${name}_buffer]
+    set branch [odb::dbNet_create $block $name]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign $member x y iterm
+      $iterm disconnect
+      $iterm connect $branch
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    incr splits
+  }
+}
+puts "eco: $splits clock buffers added for fanout"
+
+# Clock slew
+# Sign-off holds clock pins to 150 ps at the typical corner, about 190 ps at the slow
+# one. A leaf buffer that the tree left above a delay-line macro drives its registers in
+# the channel across the macro at 200 ps. Every clock buffer whose sinks see more than
+# 160 ps at the slow corner becomes the strongest buffer of the kit.
+set upsized 0
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= 0.16} continue
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set inst [sta::sta_to_db_inst [$driver instance]]
+  if {[regexp {^sg13g2_buf_(1|2|4|8)$} [[$inst getMaster] getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+    incr upsized
+  }
+}
+puts "eco: $upsized clock buffers upsized for slew"
+
+# Repair
+# Slew, capacitance and fanout first, then setup with a small margin for the rerouted
+# nets, then hold at both corners.
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.03
+
+# Only new and resized cells move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Nets to route again
+# Every net on a new, resized or moved cell loses its wires, and the incremental global
+# route and the detailed router route it afresh.
+set changed 0
+set nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq
+      [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+# Wires that end on a macro pin or a port are routed again too. The router writes its
+# off-grid jogs to those pins as diagonal segments, and stops with DRT-1010 when it
+# reads them back.
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set edge [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set edge 1
+    }
+  }
+  if {$edge} {
+    dict set nets [$net getName] $net
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $changed cells new, resized or moved, [dict size $nets] nets routed again"
+global_route -end_incremental -congestion_report_file $out/congestion_eco.rpt
+
+# Detailed route, antennas and fill
+set route_arguments [list -output_drc $out/eco_drc.rpt -save_guide_updates -verbose 1]
+detailed_route {*}$route_arguments
+if {[repair_antennas sg13g2_antennanp]} {
+  detailed_route {*}$route_arguments
+}
+check_antennas -report_file $out/eco_antennas.rpt
+
+set markers 0
+if {[file exists $out/eco_drc.rpt]} {
+  set markers [regexp -all -line {^\s*violation type:} [exec cat $out/eco_drc.rpt]]
+}
+puts "eco: $markers detailed-router markers"
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+check_supplies
+
+write_db $out/eco.odb
+write_def $out/eco.def
+
+extract_corners eco
+report_timing_line "after the ECO"

@@ -37,12 +37,12 @@ $(eval $(call stamp,pdn,,flow/common.tcl flow/pdn.tcl $(BUILD)/floorplan.odb))
 $(eval $(call stamp,place,,flow/common.tcl flow/place.tcl flow/scan.tcl constraints/func.sdc $(BUILD)/pdn.odb))
 $(eval $(call stamp,cts,,flow/common.tcl flow/cts.tcl constraints/func.sdc $(BUILD)/place.odb))
 $(eval $(call stamp,route,,flow/common.tcl flow/route.tcl constraints/func.sdc $(BUILD)/cts.odb))
-$(eval $(call stamp,eco,,flow/common.tcl flow/eco.tcl constraints/func.sdc $(BUILD)/final.odb))
+$(eval $(call stamp,eco,,flow/common.tcl flow/extract.tcl flow/eco.tcl constraints/func.sdc $(BUILD)/final.odb))
 $(eval $(call stamp,gds,,scripts/stream_gds.py $(BUILD)/eco.odb))
 $(eval $(call stamp,views,,flow/common.tcl flow/views.tcl constraints/func.sdc $(BUILD)/eco.odb))
 
 # Stages
-.PHONY: all kit memcheck synth floorplan pdn place cts route eco gds views picture check-floorplan ci-flow clean FORCE
+.PHONY: all kit memcheck synth floorplan pdn place cts route eco gds views power-sources picture check-floorplan ci-flow clean FORCE
 
 all: place
 
@@ -88,7 +88,10 @@ $(BUILD)/final.odb: $(BUILD)/stamps/route
 # Timing ECO on the routed database
 eco: $(BUILD)/eco.odb
 $(BUILD)/eco.odb: $(BUILD)/stamps/eco
+	DB=$(BUILD)/final.odb NAME=routed $(STAGE_ENV) $(OPENROAD) flow/extract.tcl 2>&1 | \
+	  tee $(BUILD)/logs/extract_routed.log
 	$(STAGE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log
+	DB=$@ NAME=eco $(STAGE_ENV) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/extract_eco.log
 
 gds: $(BUILD)/views/pulse_compressor.gds
 $(BUILD)/views/pulse_compressor.gds: $(BUILD)/stamps/gds
@@ -105,6 +108,10 @@ $(BUILD)/views/pulse_compressor.lef: $(BUILD)/stamps/views
 	for corner in slow typ fast; do \
 	  CORNER=$$corner $(STAGE_ENV) $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_$$corner.log; \
 	done
+
+# Power feed points for sign-off, generated from the grid and committed
+power-sources: $(BUILD)/pdn.odb
+	DATABASE=$< SOURCES=signoff/power_sources.toml $(OPENROAD) scripts/power_sources.tcl
 
 # Checks
 check-scan: $(BUILD)/place.odb

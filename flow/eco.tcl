@@ -21,24 +21,9 @@ proc report_timing_line {label} {
     [worst_slack -min -corner fast] [worst_slack -min -corner slow]]
 }
 
-# Extracted parasitics
-# The kit's rules are nominal. Sign-off extracts about 11% above them at the slow corner
-# and below them at the fast one, so resistance and capacitance are scaled by 1.12 and
-# 0.88 before each corner's file is written.
-proc extract_corners {name} {
-  global out
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-  adjust_rc -res_factor 1.12 -cc_factor 1.12 -gndc_factor 1.12
-  write_spef $out/${name}_slow.spef
-  adjust_rc -res_factor [expr {0.88 / 1.12}] -cc_factor [expr {0.88 / 1.12}] \
-    -gndc_factor [expr {0.88 / 1.12}]
-  write_spef $out/${name}_fast.spef
-  read_spef -corner slow $out/${name}_slow.spef
-  read_spef -corner fast $out/${name}_fast.spef
-}
-
-extract_corners routed
+# Extracted parasitics of the routed database, one file for each corner
+read_spef -corner slow $out/routed_slow.spef
+read_spef -corner fast $out/routed_fast.spef
 report_timing_line "routed"
 
 # Cells before the repair
@@ -152,21 +137,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# Wires that end on a macro pin or a port are routed again too. The router writes its
-# off-grid jogs to those pins as diagonal segments, and stops with DRT-1010 when it
-# reads them back.
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set edge [llength [$net getBTerms]]
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set edge 1
-    }
-  }
-  if {$edge} {
-    dict set nets [$net getName] $net
-  }
-}
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -197,6 +167,3 @@ check_supplies
 
 write_db $out/eco.odb
 write_def $out/eco.def
-
-extract_corners eco
-report_timing_line "after the ECO"

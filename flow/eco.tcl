@@ -8,7 +8,7 @@ foreach corner {slow fast} {
     read_liberty -corner $corner $lib
   }
 }
-read_db $out/final.odb
+read_db $::env(ECO_INPUT)
 source $kit/setRC.tcl
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
@@ -21,10 +21,11 @@ proc report_timing_line {label} {
     [worst_slack -min -corner fast] [worst_slack -min -corner slow]]
 }
 
-# Extracted parasitics of the routed database, one file for each corner
-read_spef -corner slow $out/routed_slow.spef
-read_spef -corner fast $out/routed_fast.spef
-report_timing_line "routed"
+# Extracted parasitics of the input database, one file for each corner
+set parasitics $::env(ECO_PARASITICS)
+read_spef -corner slow $out/${parasitics}_slow.spef
+read_spef -corner fast $out/${parasitics}_fast.spef
+report_timing_line "input $parasitics"
 
 # Cells before the repair
 set before [dict create]
@@ -99,10 +100,12 @@ foreach pin [all_registers -clock_pins] {
 puts "eco: $upsized clock buffers upsized for slew"
 
 # Repair
-# Slew, capacitance and fanout first, then setup with a small margin for the rerouted
-# nets, then hold at both corners.
+# Slew, capacitance and fanout first, then setup, then hold at both corners. A new or
+# rerouted net has no extracted parasitics until the next round, and the first round
+# lost 0.4 ns on the delay lines' crossing wires when they were routed again, so setup
+# is repaired with 0.2 ns of margin.
 repair_design
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin 0.2 -repair_tns 100
 repair_timing -hold -hold_margin 0.03
 
 # Only new and resized cells move in legalization
@@ -144,19 +147,19 @@ dict for {name net} $nets {
   }
 }
 puts "eco: $changed cells new, resized or moved, [dict size $nets] nets routed again"
-global_route -end_incremental -congestion_report_file $out/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $out/$::env(ECO_OUTPUT)_congestion.rpt
 
 # Detailed route, antennas and fill
-set route_arguments [list -output_drc $out/eco_drc.rpt -save_guide_updates -verbose 1]
+set route_arguments [list -output_drc $out/$::env(ECO_OUTPUT)_drc.rpt -save_guide_updates -verbose 1]
 detailed_route {*}$route_arguments
 if {[repair_antennas sg13g2_antennanp]} {
   detailed_route {*}$route_arguments
 }
-check_antennas -report_file $out/eco_antennas.rpt
+check_antennas -report_file $out/$::env(ECO_OUTPUT)_antennas.rpt
 
 set markers 0
-if {[file exists $out/eco_drc.rpt]} {
-  set markers [regexp -all -line {^\s*violation type:} [exec cat $out/eco_drc.rpt]]
+if {[file exists $out/$::env(ECO_OUTPUT)_drc.rpt]} {
+  set markers [regexp -all -line {^\s*violation type:} [exec cat $out/$::env(ECO_OUTPUT)_drc.rpt]]
 }
 puts "eco: $markers detailed-router markers"
 
@@ -165,5 +168,5 @@ check_placement -verbose
 global_connect
 check_supplies
 
-write_db $out/eco.odb
-write_def $out/eco.def
+write_db $out/$::env(ECO_OUTPUT).odb
+write_def $out/$::env(ECO_OUTPUT).def

@@ -96,8 +96,8 @@ proc height_of {inst} {
   return [expr {double([[$inst getMaster] getHeight]) / [[$inst getBlock] getDbUnitsPerMicron]}]
 }
 
-# Macros go exactly where asked. The banks abut, and their widths are no whole number of
-# sites, so the placer's own snapping to tracks would push one into the next.
+# Macros go exactly where asked. The banks' widths are no whole number of sites, so the
+# placer's own snapping to tracks would move them off their gaps.
 proc place_at {inst x y orientation} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
@@ -113,19 +113,25 @@ set centre_x [expr {($core_lx + $core_ux) / 2.0}]
 # Banks 0 to 3 run west to east along the north edge, flush with the core's top and
 # pins facing south. The hub sits in the gap between banks 1 and 2, under the lane pins.
 set hub_gap 700.0
+
+# Each macro draws Metal1 0.06 um inside its outline, so two abutting banks break the
+# kit's Metal1 spacing along their common edge (802 errors in the first sign-off run).
+# Neighbouring banks stand 4.8 um apart, a gap that takes no rows inside the halos.
+set bank_gap 4.8
 set bank_width [width_of [lindex $store_banks 0]]
 set bank_height [height_of [lindex $store_banks 0]]
-if {4 * $bank_width + $hub_gap > $core_width} {
+if {4 * $bank_width + $hub_gap + 2 * $bank_gap > $core_width} {
   puts [format "floorplan: core %.0f um is too narrow for four banks and the hub" $core_width]
   exit 1
 }
 set bank_y [expr {$core_uy - $bank_height}]
 set hub_lx [on_sites [expr {$centre_x - $hub_gap / 2.0}]]
 set hub_ux [on_sites [expr {$centre_x + $hub_gap / 2.0}]]
-place_at [lindex $store_banks 0] [expr {$hub_lx - 2 * $bank_width}] $bank_y R0
+
+place_at [lindex $store_banks 0] [expr {$hub_lx - 2 * $bank_width - $bank_gap}] $bank_y R0
 place_at [lindex $store_banks 1] [expr {$hub_lx - $bank_width}] $bank_y R0
 place_at [lindex $store_banks 2] $hub_ux $bank_y R0
-place_at [lindex $store_banks 3] [expr {$hub_ux + $bank_width}] $bank_y R0
+place_at [lindex $store_banks 3] [expr {$hub_ux + $bank_width + $bank_gap}] $bank_y R0
 
 # Chirp memory
 # South centre, mirrored so that its pins face the spectrum multiplier above it.
@@ -157,8 +163,8 @@ odb::dbDoubleProperty_create $block macro_halo $halo
 # The channels between facing delay lines stay open. The global placer keeps every cell
 # out of a placement blockage, even one with a density limit, and a half-blocked channel
 # came out empty, with the upper macros' registers and tie cells above them and 300
-# wires crossing each upper macro to its pins. Open, the pins pull those cells into the
-# channel.
+# wires crossing each upper macro to its pins. Open, the channel takes the tie cells,
+# and placement holds the delay lines' registers there.
 
 # Pins
 source constraints/pin_order.tcl

@@ -59,7 +59,7 @@ Plan review
      - A 50 um channel between facing delay-line macros was filled with registers, butterflies and hold cells before the tree and repair.
      - serious
      - A 100 um channel that holds only the macro-side registers, with the butterflies above it.
-     - Placement density and global-route congestion, recorded in runs/. The channels hold the macro-side registers and stay open elsewhere in the placed picture.
+     - Placement and routing of the delay lines (runs/2026-12-20-delay-line-channels.rst). A half-density blockage had kept the global placer out of the channels altogether, so it was removed, and placement now holds each delay line's 153 registers in its channel half, beside the macro pins. Global route then has no overflow, and the detailed route ends with no marker.
    * - 10
      - The read budget took the SRAM access at a sharp slew and light load and a plain flip-flop setup, and left out the macro input hold of up to 1.05 ns.
      - serious

@@ -32,7 +32,7 @@ set acq_outside [at_mean_arrival clk_acq]
 
 # Ports of clk_core
 # Chain 7 holds the clk_acq registers, the other chains those of clk_core.
-set core_inputs [get_ports {pix*_req_valid pix*_req_addr* pix_buf_release scan_en test_mode
+set core_inputs [get_ports {pix*_req_valid pix*_req_addr* pix_buf_release rst_core_n scan_en test_mode
   scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$core_outside -max 10.0 $core_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_inputs
@@ -42,7 +42,7 @@ set_output_delay {*}$core_outside -max 10.0 $core_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_outputs
 
 # Ports of clk_acq
-set acq_inputs [get_ports {cap_valid cap_last cap_data* sts_ready scan_in[7]}]
+set acq_inputs [get_ports {cap_valid cap_last cap_data* sts_ready rst_acq_n scan_in[7]}]
 set_input_delay {*}$acq_outside -max 10.0 $acq_inputs
 set_input_delay {*}$acq_outside -min 0.0 $acq_inputs
 set acq_outputs [get_ports {cap_credit sts_valid sts_data* scan_out[7]}]
@@ -50,14 +50,12 @@ set_output_delay {*}$acq_outside -max 10.0 $acq_outputs
 set_output_delay {*}$acq_outside -min 0.0 $acq_outputs
 
 # Resets
-# With test_mode high each reset pin drives its registers' reset pins directly. The pins
-# keep the functional timing, with no outside delay, a bound of 5 ns and no hold check on
-# an asynchronous edge, which also bounds the wire from rst_acq_n to the core side of the
-# link.
-set_input_delay {*}$core_outside 0.0 [get_ports rst_core_n]
-set_input_delay {*}$acq_outside 0.0 [get_ports rst_acq_n]
-set_max_delay 5.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_acq_n}]
-set_false_path -hold -from [get_ports {rst_core_n rst_acq_n}]
+# With test_mode high each reset pin drives its registers' resets directly, through the
+# whole reset tree, so each pin is timed as an input of its own clock. rst_acq_n also
+# reaches the core side of the link. The tester changes neither pin while shifting, so
+# that path is held to one shift period, as an input of clk_core would be, and not to
+# the 5 ns bound of the FIFO crossings.
+set_max_delay 40.0 -from [get_ports rst_acq_n] -to [get_clocks clk_core]
 
 # Crossings
 # The FIFO pointers and data words still cross between the two tester clocks. They keep

@@ -85,17 +85,12 @@ route: $(BUILD)/final.odb
 $(BUILD)/final.odb: $(BUILD)/stamps/route
 	$(STAGE_ENV) $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log
 
-# Timing ECO on the routed database
-# Two rounds, each on parasitics extracted from the round before
+# Timing ECO on the routed database, on parasitics extracted in a session of its own
 eco: $(BUILD)/eco.odb
 $(BUILD)/eco.odb: $(BUILD)/stamps/eco
 	DB=$(BUILD)/final.odb NAME=routed $(STAGE_ENV) $(OPENROAD) flow/extract.tcl 2>&1 | \
 	  tee $(BUILD)/logs/extract_routed.log
-	ECO_INPUT=$(BUILD)/final.odb ECO_PARASITICS=routed ECO_OUTPUT=eco_1 \
-	  $(STAGE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco_1.log
-	DB=$(BUILD)/eco_1.odb NAME=eco_1 $(STAGE_ENV) $(OPENROAD) flow/extract.tcl 2>&1 | \
-	  tee $(BUILD)/logs/extract_eco_1.log
-	ECO_INPUT=$(BUILD)/eco_1.odb ECO_PARASITICS=eco_1 ECO_OUTPUT=eco \
+	ECO_INPUT=$(BUILD)/final.odb ECO_PARASITICS=routed ECO_OUTPUT=eco \
 	  $(STAGE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log
 	DB=$@ NAME=eco $(STAGE_ENV) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/extract_eco.log
 

@@ -54,7 +54,7 @@ Plan review
      - ``VDDARRAY!`` runs on Metal4 above the pin band of every macro, so Metal5 straps over the pin band only left the array supply open.
      - serious
      - Metal5 straps cross every macro over its full height, and ``VDDARRAY!`` joins ``VDD`` in the global connections.
-     - Floorplan check and the power grid of the placed run (``check_power_grid`` passes on both nets after placement). Sign-off's macros, grid and lvs in the first full pass.
+     - Floorplan check and the power grid of the placed run. In the final sign-off run (runs/2026-12-21-final-signoff.rst) the macros and grid checks pass, static IR drop is 0.10% on VDD and 0.09% on VSS, and LVS finds every supply pin connected. LVS fails only on six clock trunk nets left open by the timing ECO.
    * - 9
      - A 50 um channel between facing delay-line macros was filled with registers, butterflies and hold cells before the tree and repair.
      - serious
@@ -64,7 +64,7 @@ Plan review
      - The read budget took the SRAM access at a sharp slew and light load and a plain flip-flop setup, and left out the macro input hold of up to 1.05 ns.
      - serious
      - Every macro's clock arrives about 0.5 ns before the registers around it, and delay cells fix the remaining hold.
-     - Placed timing of the store read paths at the slow corner (1.198 ns of slack with ideal clocks, runs/2026-12-20-first-placement.rst); hold at both corners after the tree (+0.041 ns fast, +0.088 ns slow, runs/2026-12-20-clock-tree.rst), with each macro's clock 0.36 to 0.49 ns ahead of its registers at the slow corner.
+     - Timing of the final database on extracted parasitics (runs/2026-12-21-final-signoff.rst): the store read paths have 1.452 ns of setup slack at the slow corner, and the macro inputs +0.104 ns of hold slack at the slow corner and +0.026 ns at the fast one, with each macro's clock 0.41 to 0.56 ns ahead of its registers at the slow corner. Sign-off finds no hold miss at either corner.
    * - 11
      - Sized at 52% from the scan netlist, the final layout reads 55 to 56% after the tree and repair.
      - serious

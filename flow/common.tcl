@@ -20,6 +20,18 @@ proc read_kit_abstracts {} {
   }
 }
 
+# Slow and fast corners, each with the cells' and the macros' timing views
+proc read_corner_libraries {} {
+  global kit
+  define_corners slow fast
+  foreach corner {slow fast} {
+    read_liberty -corner $corner [glob $kit/lib/sg13g2_stdcell_${corner}_*.lib]
+    foreach lib [lsort [glob $kit/lib/RM_*_${corner}_*.lib]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
 # Instances of a macro master, in dictionary order of their names
 proc macros_of {master_pattern {name_pattern *}} {
   set found {}

@@ -4,13 +4,7 @@ source flow/common.tcl
 # Corners
 # Repair sees setup and hold at the slow corner and hold at the fast one. The macros'
 # fast views are characterized at -55 C, the cells' at -40 C.
-define_corners slow fast
-foreach corner {slow fast} {
-  read_liberty -corner $corner [glob $kit/lib/sg13g2_stdcell_${corner}_*.lib]
-  foreach lib [lsort [glob $kit/lib/RM_*_${corner}_*.lib]] {
-    read_liberty -corner $corner $lib
-  }
-}
+read_corner_libraries
 read_db $out/place.odb
 read_constraints constraints/func.sdc
 source $kit/setRC.tcl

@@ -1,13 +1,7 @@
 # Timing ECO on the routed database: repair on extracted parasitics, then an incremental route
 source flow/common.tcl
 
-define_corners slow fast
-foreach corner {slow fast} {
-  read_liberty -corner $corner [glob $kit/lib/sg13g2_stdcell_${corner}_*.lib]
-  foreach lib [lsort [glob $kit/lib/RM_*_${corner}_*.lib]] {
-    read_liberty -corner $corner $lib
-  }
-}
+read_corner_libraries
 read_db $::env(ECO_INPUT)
 source $kit/setRC.tcl
 set ::clock_tree_built 1
@@ -101,9 +95,9 @@ puts "eco: $upsized clock buffers upsized for slew"
 
 # Repair
 # Slew, capacitance and fanout first, then setup, then hold at both corners. A new or
-# rerouted net has no extracted parasitics until the next round, and the first round
-# lost 0.4 ns on the delay lines' crossing wires when they were routed again, so setup
-# is repaired with 0.2 ns of margin.
+# rerouted net has no extracted parasitics here, and a first ECO lost 0.4 ns on the
+# delay lines' crossing wires when they were routed again, so setup is repaired with
+# 0.2 ns of margin.
 repair_design
 repair_timing -setup -setup_margin 0.2 -repair_tns 100
 repair_timing -hold -hold_margin 0.03

@@ -1,13 +1,7 @@
 # Extraction of a routed database for the slow and fast corners, with its timing
 source flow/common.tcl
 
-define_corners slow fast
-foreach corner {slow fast} {
-  read_liberty -corner $corner [glob $kit/lib/sg13g2_stdcell_${corner}_*.lib]
-  foreach lib [lsort [glob $kit/lib/RM_*_${corner}_*.lib]] {
-    read_liberty -corner $corner $lib
-  }
-}
+read_corner_libraries
 read_db $::env(DB)
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc

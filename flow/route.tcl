@@ -1,13 +1,7 @@
 # Routing: global route, hold repair, antennas, detailed route and fill
 source flow/common.tcl
 
-define_corners slow fast
-foreach corner {slow fast} {
-  read_liberty -corner $corner [glob $kit/lib/sg13g2_stdcell_${corner}_*.lib]
-  foreach lib [lsort [glob $kit/lib/RM_*_${corner}_*.lib]] {
-    read_liberty -corner $corner $lib
-  }
-}
+read_corner_libraries
 read_db $out/cts.odb
 source $kit/setRC.tcl
 estimate_parasitics -placement

@@ -66,7 +66,7 @@ The worst setup path runs from the position counter of the inverse engine's span
 
 The hold misses, down to -0.662 ns, are all at macro inputs with ideal clocks. They are left to the tree, which clocks every macro about 0.5 ns early, and to hold repair.
 
-The picture (``runs/place.png``) colours cells by unit: link receiver and status sender orange, parser and framer yellow, forward engine light blue, multiplier pink, inverse engine green, write packer red, store blue, macros dark grey. The data flows west to east along the south half as planned, and the forward engine spreads into the hub gap under the lane pins.
+The picture of this run, since replaced in runs/ by the final layout, coloured cells by unit: link receiver and status sender orange, parser and framer yellow, forward engine light blue, multiplier pink, inverse engine green, write packer red, store blue, macros dark grey. The data flows west to east along the south half as planned, and the forward engine spreads into the hub gap under the lane pins.
 
 Not run
 -------

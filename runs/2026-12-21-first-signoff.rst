@@ -1,7 +1,7 @@
 First whole sign-off run
 ========================
 
-``signoff run`` with every group, both modes and all three corners, on the routed database of the run in ``2026-12-20-delay-line-channels.rst`` (commit d43fffc), before any timing ECO, and its GDS. The configuration was the committed one with the database and GDS of the routing stage. It took 34 minutes on 8 cores up to LVS, and the DRC deck ran for about an hour and a half after that.
+``signoff run`` with every group, both modes and all three corners, on the routed database of the run in ``2026-12-20-delay-line-channels.rst`` (commit d43fffc), before any timing ECO, and its GDS. The configuration was the committed one with the database and GDS of the routing stage. It took 34 minutes on 8 cores up to LVS. Of the kit's DRC deck, the back-end, front-end and well tables and four of six extra tables finished. The other two were still running after about three hours, at a lowered priority beside the next flow, when the run was stopped, so the run gave no verdict for DRC, the record or the run as a whole.
 
 What passed
 -----------

@@ -60,3 +60,39 @@ Each run is named by its date and what it tried. Figures are at the slow corner 
      - 0
      - 26,450 after the first pass, 2,128 after the fifth
      - not measured
+   * - `2026-12-20 delay-line channels <2026-12-20-delay-line-channels.rst>`_
+     - d43fffc
+     - detailed route
+     - -1.055 (nominal RC), -1.713 (1.12 RC)
+     - -10.004 (nominal RC)
+     - +0.004 (fast)
+     - 0
+     - 0
+     - 1,112,269 at placement
+   * - `2026-12-21 first sign-off <2026-12-21-first-signoff.rst>`_
+     - d43fffc
+     - whole sign-off run, before the ECO
+     - -1.7115
+     - -33.71
+     - -0.006 (fast)
+     - 0
+     - 806 (DRC deck)
+     - not read
+   * - `2026-12-21 timing ECO <2026-12-21-timing-eco.rst>`_
+     - 53f1c41, ECO of be09558
+     - timing ECO, one round
+     - -0.765 (1.12 RC)
+     - -2.557
+     - +0.026 (fast)
+     - 0
+     - 0 router markers
+     - not read
+   * - `2026-12-21 final sign-off <2026-12-21-final-signoff.rst>`_
+     - 53f1c41, ECO of be09558
+     - whole sign-off run
+     - -0.745
+     - -2.458
+     - met
+     - 0
+     - see the record
+     - not read

@@ -2,13 +2,7 @@
 source flow/common.tcl
 set database [expr {[info exists ::env(CLOCK_ODB)] ? $::env(CLOCK_ODB) : "$out/eco.odb"}]
 
-define_corners slow fast
-foreach corner {slow fast} {
-  read_liberty -corner $corner [glob $kit/lib/sg13g2_stdcell_${corner}_*.lib]
-  foreach lib [lsort [glob $kit/lib/RM_*_${corner}_*.lib]] {
-    read_liberty -corner $corner $lib
-  }
-}
+read_corner_libraries
 read_db $database
 source $kit/setRC.tcl
 

@@ -2,32 +2,34 @@
 
 `pulse_compressor` is one block of a phased-array ultrasonic flaw detector ASIC on IHP SG13G2. It takes the receive traces of a 32-element full-matrix capture from the capture memory, compresses two traces at a time against the stored chirp by fast convolution (a 256-point forward FFT, a multiply by the conjugate chirp spectrum and an inverse FFT), and keeps the compressed traces of two transmits in a four-bank store that the total-focusing pixel engine reads through four lanes. It runs at 105 MHz, with about 55,000 cells and nine SRAM macros placed flat.
 
-![Placed layout, cells coloured by unit](runs/place.png)
+![Routed layout, cells coloured by unit](runs/layout.png)
 
-The picture is the placed database of the run recorded in `runs/2026-12-20-placement-with-scan.rst`: link receiver orange, parser and framer yellow, forward FFT light blue, spectrum multiplier pink, inverse FFT green, write packer red, trace store blue, SRAM macros dark grey. Store banks line the north edge and the delay-line and chirp macros the south edge.
+The picture is the final database of the run in `runs/2026-12-21-timing-eco.rst` (commit 53f1c41 and its timing ECO): link receiver orange, parser and framer yellow, forward FFT light blue, spectrum multiplier pink, inverse FFT green, write packer red, trace store blue, SRAM macros dark grey. Store banks line the north edge and the delay-line and chirp macros the south edge, with each engine's delay-line registers in the channel between its two macros.
 
 ## Status
 
-The design is **not signed off**, and no whole `signoff` run has been made yet. The RTL, the bench, the model checks, and the flow through placement and clock tree are in place and pass their own checks. Routing is open: global route now passes without overflow (`runs/2026-12-20-routing.rst`), and the first detailed route left about 1,800 router markers after nine passes. They lie on Metal4 and Metal5 over the upper delay-line macros and the chirp memory, where wires from the channel registers cross the macros (`runs/2026-12-20-routing.rst`). GDS, hand-off views and the sign-off run follow from it, and RTL freeze has not been declared. Figures below name the run and commit that gave them.
+The design is **not signed off**. The RTL is frozen: from here on an RTL change needs a reason from a report, a review or a failing test. The full design has been placed, routed with no router marker, repaired by a timing ECO on the routed database and streamed to GDS, and a whole `signoff run` was started on it in both modes at every corner (`runs/2026-12-21-final-signoff.rst`). Every check but DRC has reported, and the misses so far are listed in `signoff/pending` with their figures. The kit's DRC deck was still running on the final GDS when this was written. The main one is setup at the slow corner: eight endpoints of the delay lines' write data and hold registers miss by up to 0.745 ns, because their paths cross the upper delay-line macro twice in one cycle. The ECO also left six clock-trunk nets open, which the routing and parasitics checks report.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Pair throughput, `bench_pair_cycles` | at most 256 | 255.99 | bench `workload`, commit 9820a83 |
-| Transmit throughput, `bench_transmit_cycles` | at most 4,100 | 4,096 | bench `workload`, commit 9820a83 |
-| Read latency without conflict, `bench_max_read_latency` | at most 7 | 7 | every bench run, commit 9820a83 |
-| Reads per cycle on distinct banks, `bench_max_read_rate` | at least 4 | 4 | bench `read_rate`, commit 9820a83 |
-| `clk_core` 105 MHz, setup at slow corner with OCV | slack at least 0 | -0.010 ns after the tree, placement parasitics | clock tree stage, commit b427ad4 |
-| Hold at fast and slow corners | slack at least 0 | +0.041 ns fast, +0.088 ns slow after the tree | clock tree stage, commit b427ad4 |
-| `clk_acq` 100 MHz, port budgets, scan shift 25 MHz | met in sign-off | constraints pass `signoff --early`; not yet timed on a routed design | CI |
-| Utilization at the floorplan | 52% | 52.0% (53.1% after placement) | floorplan, commit 7ef4105 |
-| Outline | 4:1 strip | 4274.88 x 1065.96 um core | floorplan, commit 7ef4105 |
-| Routing layers | Metal1 to TopMetal1 | global route on Metal2 to TopMetal1, no overflow; detailed route open | routing, commit 6c7ca50 |
-| Static IR drop | at most 3% a rail | not run | |
-| Memory set | no 2048x64 reference | pass | `make memcheck` |
-| Scan chains | 8, none crossing a domain | 7 x 1,194 to 1,195 on `clk_core`, 1 x 1,197 on `clk_acq`; shift simulation passes | `scripts/scan_shift_sim.sh` on the clock-tree database |
-| Size | about 33,000 cells | 54,957 cells without buffers and ties | synthesis, commit d9a88fe |
+| Pair throughput, `bench_pair_cycles` | at most 256 | 255.99 | sign-off bench, final run |
+| Transmit throughput, `bench_transmit_cycles` | at most 4,100 | 4,096 | sign-off bench, final run |
+| Read latency without conflict, `bench_max_read_latency` | at most 7 | 7 | sign-off bench, final run |
+| Reads per cycle on distinct banks, `bench_max_read_rate` | at least 4 | 4 | sign-off bench, final run |
+| `clk_core` 105 MHz, setup at slow corner, 5% OCV | slack at least 0 | -0.745 ns, 8 endpoints (open) | sign-off slack, final run |
+| Hold at fast and slow corners | slack at least 0 | met in both modes | sign-off slack, final run |
+| `clk_acq` 100 MHz and port budgets | met | met | sign-off slack and clocks, final run |
+| Scan shift 25 MHz | met | met with the shift constraints of commit c0f4a54 (`signoff --only slack` on the final database); the final run used the earlier reset constraints and missed recovery | `runs/2026-12-21-final-signoff.rst` |
+| Utilization at the floorplan | 52% | 52.0%; 53.1% after placement | `scripts/check_floorplan.tcl`, final database |
+| Outline | 4:1 strip, fixed at RTL freeze | core 4274.88 x 1065.96 um, die 4295.04 x 1088.64 um | floorplan, commit 53f1c41 |
+| Routing layers | Metal1 to TopMetal1 | Metal2 to TopMetal1 for signals, nothing on TopMetal2 | final GDS |
+| Static IR drop | at most 3% a rail | 0.10% VDD, 0.09% VSS | sign-off ir, final run |
+| DRC and LVS | clean | LVS: 11 of 12 items pass, the six open trunk nets fail. DRC: the kit's deck had not finished when this table was written; in the first run it found only the 806 errors at the abutting banks, which are now 4.8 um apart | sign-off drc and lvs, first and final runs |
+| Memory set | no 2048x64 reference | pass | `scripts/check_memory_set.sh` |
+| Scan chains | 8, none crossing a domain | 7 x 1,194 to 1,195 on `clk_core`, 1 x 1,197 on `clk_acq`; shift simulation passes on the final database | `scripts/scan_shift_sim.sh` |
+| Size | about 33,000 cells | 54,957 cells without buffers and ties; sign-off size passes against the locked limit | synthesis, commit d9a88fe |
 
-Checks of the clock-tree netlist by `signoff` (structure, equivalence, RTL match, crossings, and gate simulation of all twelve bench runs on it and on the synthesized netlist from random and all-ones starts) pass; these ran on that database under a scratch configuration, not as a sign-off. Mutants: 28 of 30 and 18 of 20 caught; the four survivors cannot be seen at the ports, as `tb/README.rst` explains.
+Figures for the outline at RTL freeze: synthesized and scan-replaced standard-cell area 1,062,268 um2, macro area 1,307,230 um2, core 4274.88 x 1065.96 um (4,556,851 um2 at 52.0%), die 4295.04 x 1088.64 um.
 
 ## Layout of the repository
 

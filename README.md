@@ -8,7 +8,7 @@ The picture is the final database of the run in `runs/2026-12-21-timing-eco.rst`
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen: from here on an RTL change needs a reason from a report, a review or a failing test. The full design has been placed, routed with no router marker, repaired by a timing ECO on the routed database and streamed to GDS, and a whole `signoff run` was started on it in both modes at every corner (`runs/2026-12-21-final-signoff.rst`). Every check but DRC has reported, and the misses so far are listed in `signoff/pending` with their figures. The kit's DRC deck was still running on the final GDS when this was written. The main one is setup at the slow corner: eight endpoints of the delay lines' write data and hold registers miss by up to 0.745 ns, because their paths cross the upper delay-line macro twice in one cycle. The ECO also left six clock-trunk nets open, which the routing and parasitics checks report.
+The design is **not signed off**. The RTL is frozen: from here on an RTL change needs a reason from a report, a review or a failing test. The full design has been placed, routed with no router marker, repaired by a timing ECO on the routed database and streamed to GDS, and a whole `signoff run` was started on it in both modes at every corner (`runs/2026-12-21-final-signoff.rst`). Every check but DRC has reported, and the misses so far are listed in `signoff/pending` with their figures. The main one is setup at the slow corner: eight endpoints of the delay lines' write data and hold registers miss by up to 0.745 ns, because their paths cross the upper delay-line macro twice in one cycle. The ECO also left six clock-trunk nets open, which the routing, parasitics and LVS checks report. The kit's DRC deck was still running on the final GDS when this was written.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -24,7 +24,7 @@ The design is **not signed off**. The RTL is frozen: from here on an RTL change 
 | Outline | 4:1 strip, fixed at RTL freeze | core 4274.88 x 1065.96 um, die 4295.04 x 1088.64 um | floorplan, commit 53f1c41 |
 | Routing layers | Metal1 to TopMetal1 | Metal2 to TopMetal1 for signals, nothing on TopMetal2 | final GDS |
 | Static IR drop | at most 3% a rail | 0.10% VDD, 0.09% VSS | sign-off ir, final run |
-| DRC and LVS | clean | LVS: 11 of 12 items pass, the six open trunk nets fail. DRC: the kit's deck had not finished when this table was written; in the first run it found only the 806 errors at the abutting banks, which are now 4.8 um apart | sign-off drc and lvs, first and final runs |
+| DRC and LVS | clean | LVS: 11 of 12 items pass, the six open trunk nets fail. DRC: the kit's deck had not finished when this table was written. In the first run, the tables that finished found only the 806 errors at the abutting banks, which are now 4.8 um apart | sign-off drc and lvs, first and final runs |
 | Memory set | no 2048x64 reference | pass | `scripts/check_memory_set.sh` |
 | Scan chains | 8, none crossing a domain | 7 x 1,194 to 1,195 on `clk_core`, 1 x 1,197 on `clk_acq`; shift simulation passes on the final database | `scripts/scan_shift_sim.sh` |
 | Size | about 33,000 cells | 54,957 cells without buffers and ties; sign-off size passes against the locked limit | synthesis, commit d9a88fe |

@@ -42,7 +42,7 @@ set_output_delay {*}$core_outside -max 10.0 $core_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_outputs
 
 # Ports of clk_acq
-set acq_inputs [get_ports {cap_valid cap_last cap_data* sts_ready rst_acq_n scan_in[7]}]
+set acq_inputs [get_ports {cap_valid cap_last cap_data* sts_ready scan_in[7]}]
 set_input_delay {*}$acq_outside -max 10.0 $acq_inputs
 set_input_delay {*}$acq_outside -min 0.0 $acq_inputs
 set acq_outputs [get_ports {cap_credit sts_valid sts_data* scan_out[7]}]
@@ -51,11 +51,14 @@ set_output_delay {*}$acq_outside -min 0.0 $acq_outputs
 
 # Resets
 # With test_mode high each reset pin drives its registers' resets directly, through the
-# whole reset tree, so each pin is timed as an input of its own clock. rst_acq_n also
-# reaches the core side of the link. The tester changes neither pin while shifting, so
-# that path is held to one shift period, as an input of clk_core would be, and not to
-# the 5 ns bound of the FIFO crossings.
-set_max_delay 40.0 -from [get_ports rst_acq_n] -to [get_clocks clk_core]
+# whole reset tree, so rst_core_n is timed as an input of its clock above. rst_acq_n
+# also reaches the core side of the link. The tester changes neither pin while
+# shifting, so rst_acq_n is timed as in the functional mode, from the pin with no
+# outside delay, bounded by the 5 ns of the crossings, and with no hold check on an
+# asynchronous edge.
+set_input_delay {*}$acq_outside 0.0 [get_ports rst_acq_n]
+set_max_delay 5.0 -ignore_clock_latency -from [get_ports rst_acq_n]
+set_false_path -hold -from [get_ports rst_acq_n]
 
 # Crossings
 # The FIFO pointers and data words still cross between the two tester clocks. They keep

@@ -52,7 +52,7 @@ Setup. The eight endpoints are the delay lines' write data and hold registers. T
 
 Open trunk nets. The ECO's detailed route worked around the clock trunk's double-width wires and left six of them open between two trunk buffers. The ECO now routes every net with a non-default rule again whole.
 
-Shift-mode resets. The constraints of commit c5bce13 bounded each reset pin to 5 ns, but in shift mode the pins drive every register's reset through the whole reset tree. Commit c0f4a54 restores the 10 ns input budget of their clock; ``signoff --only slack`` on this database then passes every shift item.
+Shift-mode resets. The constraints of commit c5bce13 bounded each reset pin to 5 ns, but in shift mode the pins drive every register's reset through the whole reset tree. Commit c0f4a54 restored the 10 ns input budget of their clock and held the path from ``rst_acq_n`` into the core side of the link to one shift period, which passed every shift timing item but broke the specification's 5 ns bound on crossings (``fail limits/shift: set_max_delay: 40 (at most 5)`` in the sdc check of CI's early run). Now ``rst_core_n`` keeps the 10 ns budget, and ``rst_acq_n`` is timed from the pin with no outside delay, as in the functional mode, under the 5 ns crossing bound. ``signoff --only slack,sdc`` on this database then passes every shift item.
 
 Slew. The 54 slow-corner pins sit on a few nets driven by weak gates across the macros. The ECO now gives every signal driver with more than 1 ns of slew a buffer beside it, and a clock sink that its strongest leaf buffer still reaches too slowly a buffer of its own.
 

@@ -19,7 +19,7 @@ The design is **not signed off**. The RTL is frozen: from here on an RTL change 
 | `clk_core` 105 MHz, setup at slow corner, 5% OCV | slack at least 0 | -0.745 ns, 8 endpoints (open) | sign-off slack, final run |
 | Hold at fast and slow corners | slack at least 0 | met in both modes | sign-off slack, final run |
 | `clk_acq` 100 MHz and port budgets | met | met | sign-off slack and clocks, final run |
-| Scan shift 25 MHz | met | met with the shift constraints of commit c0f4a54 (`signoff --only slack` on the final database); the final run used the earlier reset constraints and missed recovery | `runs/2026-12-21-final-signoff.rst` |
+| Scan shift 25 MHz | met | met with the current shift constraints (`signoff --only slack,sdc` on the final database); the final run used earlier reset constraints and missed recovery | `runs/2026-12-21-final-signoff.rst` |
 | Utilization at the floorplan | 52% | 52.0%; 53.1% after placement | `scripts/check_floorplan.tcl`, final database |
 | Outline | 4:1 strip, fixed at RTL freeze | core 4274.88 x 1065.96 um, die 4295.04 x 1088.64 um | floorplan, commit 53f1c41 |
 | Routing layers | Metal1 to TopMetal1 | Metal2 to TopMetal1 for signals, nothing on TopMetal2 | final GDS |

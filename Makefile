@@ -37,7 +37,7 @@ $(eval $(call stamp,pdn,,flow/common.tcl flow/pdn.tcl $(BUILD)/floorplan.odb))
 $(eval $(call stamp,place,,flow/common.tcl flow/place.tcl flow/scan.tcl constraints/func.sdc $(BUILD)/pdn.odb))
 $(eval $(call stamp,cts,,flow/common.tcl flow/cts.tcl constraints/func.sdc $(BUILD)/place.odb))
 $(eval $(call stamp,route,,flow/common.tcl flow/route.tcl constraints/func.sdc $(BUILD)/cts.odb))
-$(eval $(call stamp,eco,,flow/common.tcl flow/extract.tcl flow/eco.tcl constraints/func.sdc $(BUILD)/final.odb))
+$(eval $(call stamp,eco,,flow/common.tcl flow/extract.tcl flow/eco.tcl flow/eco_reroute.tcl scripts/spef_opens.py constraints/func.sdc $(BUILD)/final.odb))
 $(eval $(call stamp,gds,,scripts/stream_gds.py $(BUILD)/eco.odb))
 $(eval $(call stamp,views,,flow/common.tcl flow/views.tcl constraints/func.sdc $(BUILD)/eco.odb))
 
@@ -93,6 +93,13 @@ $(BUILD)/eco.odb: $(BUILD)/stamps/eco
 	ECO_INPUT=$(BUILD)/final.odb ECO_PARASITICS=routed ECO_OUTPUT=eco \
 	  $(STAGE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log
 	DB=$@ NAME=eco $(STAGE_ENV) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/extract_eco.log
+	status=0; python3 scripts/spef_opens.py $(BUILD)/eco_slow.spef $(BUILD)/eco_opens.txt || status=$$?; \
+	if [ $$status = 1 ]; then \
+	  ECO_DATABASE=$@ ECO_OPENS=$(BUILD)/eco_opens.txt $(STAGE_ENV) $(OPENROAD) flow/eco_reroute.tcl 2>&1 | \
+	    tee $(BUILD)/logs/eco_reroute.log; \
+	  DB=$@ NAME=eco $(STAGE_ENV) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/extract_reroute.log; \
+	  python3 scripts/spef_opens.py $(BUILD)/eco_slow.spef; \
+	elif [ $$status != 0 ]; then exit $$status; fi
 
 gds: $(BUILD)/views/pulse_compressor.gds
 $(BUILD)/views/pulse_compressor.gds: $(BUILD)/stamps/gds
@@ -137,7 +144,7 @@ clean:
 # Verification
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-.PHONY: bench model check-model early ci
+.PHONY: bench model check-model early ci test-opens
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
@@ -158,15 +165,22 @@ early: $(BUILD)/place.odb
 OWN_CHECKS := scripts/scan_shift_sim.sh scripts/x_check.sh scripts/check_memory_set.sh \
   scripts/clock_report.tcl scripts/check_floorplan.tcl
 
-.PHONY: signoff
+# signoff-checks does the same on the build as it stands, which make brings up to date
+# stage by stage; the record of the run goes to runs/signoff.csv.
+SIGNOFF_CORES ?= 12
+
+.PHONY: signoff signoff-checks
 signoff:
 	$(MAKE) clean
+	$(MAKE) signoff-checks
+
+signoff-checks:
 	$(MAKE) gds views
 	for check in $(OWN_CHECKS); do \
 	  test -f $$check || { echo "signoff: $$check is missing"; exit 1; }; \
 	done
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
 	BUILD=$(BUILD) scripts/scan_shift_sim.sh $(BUILD)/eco.odb || status=1; \
 	scripts/x_check.sh || status=1; \
 	scripts/check_memory_set.sh || status=1; \
@@ -176,8 +190,14 @@ signoff:
 	  2>&1 | tee $(BUILD)/logs/check_floorplan_final.log || status=1; \
 	exit $$status
 
+# The open-net check of the ECO passes a whole net and fails an open one
+test-opens:
+	python3 scripts/spef_opens.py tests/cases/spef_whole.spef
+	status=0; python3 scripts/spef_opens.py tests/cases/spef_open.spef || status=$$?; test $$status = 1
+
 # The whole continuous-integration run, as the README gives it
 ci:
+	$(MAKE) test-opens
 	$(MAKE) check-model
 	$(MAKE) bench
 	$(MAKE) ci-flow

@@ -15,6 +15,23 @@ proc report_timing_line {label} {
     [worst_slack -min -corner fast] [worst_slack -min -corner slow]]
 }
 
+# A buffer of MASTER at X Y, fed from NET, takes over LOADS (iterms and bterms) on a new
+# net NAME of signal type TYPE
+proc insert_driver {net master name loads x y {type SIGNAL}} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
+  set branch [odb::dbNet_create $block $name]
+  $branch setSigType $type
+  foreach load $loads {
+    $load disconnect
+    $load connect $branch
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 # Extracted parasitics of the input database, one file for each corner
 set parasitics $::env(ECO_PARASITICS)
 read_spef -corner slow $out/${parasitics}_slow.spef
@@ -26,6 +43,8 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+
+source flow/routing_layers.tcl
 
 # Fill comes out so that new and resized cells find room beside their old places
 remove_fillers
@@ -54,23 +73,15 @@ foreach net [$block getNets] {
   set size [expr {int(ceil([llength $loads] / double($groups)))}]
   for {set group 0} {$group < $groups} {incr group} {
     set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-    set name [$net getName]_split_$group
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] ${name}_buffer]
-    set branch [odb::dbNet_create $block $name]
-    $branch setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $branch
     set sum_x 0
     set sum_y 0
     foreach member $members {
-      lassign $member x y iterm
-      $iterm disconnect
-      $iterm connect $branch
+      lassign $member x y
       incr sum_x $x
       incr sum_y $y
     }
-    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-    $buffer setPlacementStatus PLACED
+    insert_driver $net sg13g2_buf_8 [$net getName]_split_$group [lmap member $members {lindex $member 2}] \
+      [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] CLOCK
     incr splits
   }
 }
@@ -92,6 +103,63 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 puts "eco: $upsized clock buffers upsized for slew"
+
+# Clock sinks far from their leaf buffer
+# A register that the tree left far from its leaf buffer still sees too slow a clock
+# edge when that buffer is the strongest one. A buffer halfway along the wire drives it
+# alone.
+set repeated 0
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= 0.17} continue
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set driver_inst [sta::sta_to_db_inst [$driver instance]]
+  set sink [sta::sta_to_db_pin $pin]
+  set net [$sink getNet]
+  lassign [$driver_inst getLocation] x0 y0
+  lassign [[$sink getInst] getLocation] x1 y1
+  insert_driver $net sg13g2_buf_8 [$net getName]_repeat_$repeated [list $sink] \
+    [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] CLOCK
+  incr repeated
+}
+puts "eco: $repeated clock buffers added halfway to far sinks"
+
+# Weak drivers of long wires
+# Single-strength gates (o21ai_1, xor2_1, the kit has no stronger ones) drive wires
+# across the delay-line macros with edges of 2 to 3 ns at the slow corner, and the
+# resizer can't buffer those nets on extracted parasitics. Each driver whose edge is
+# slower than 1 ns, or which drives a macro input at more than 0.45 ns, gets a buffer
+# beside it that drives the whole wire.
+set weak {}
+foreach pin [get_pins -filter "direction == output" */*] {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} continue
+  set slew [get_property $pin slew_max]
+  set macro_load 0
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set load_slew [get_property $load slew_max]
+    if {$load_slew > $slew} {
+      set slew $load_slew
+    }
+    if {[string match RM_* [get_property [$load instance] ref_name]] && $load_slew > 0.45} {
+      set macro_load 1
+    }
+  }
+  if {$slew > 1.0 || $macro_load} {
+    lappend weak $pin
+  }
+}
+set driven 0
+foreach pin $weak {
+  set driver [sta::sta_to_db_pin $pin]
+  set driver_inst [$driver getInst]
+  if {[$driver_inst isBlock] || [$driver getNet] eq "NULL"} continue
+  set net [$driver getNet]
+  if {[$net getSigType] eq "CLOCK"} continue
+  set loads [concat [lsearch -all -inline -not -exact [$net getITerms] $driver] [$net getBTerms]]
+  insert_driver $net sg13g2_buf_8 [$net getName]_drive $loads {*}[$driver_inst getLocation]
+  incr driven
+}
+puts "eco: $driven buffers added beside weak drivers of long wires"
 
 # Repair
 # Slew, capacitance and fanout first, then setup, then hold at both corners. A new or
@@ -116,6 +184,20 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+
+# Non-default rules
+# The detailed router left six clock trunk nets open, with no marker, after rerouting
+# parts of them under the trunk's rule of double width and spacing in a first ECO;
+# nets under the default rule came out whole. The rule is taken off every net here, so
+# the router mends any trunk net as a plain one. The trunk's wide wires stay as routed.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+puts "eco: non-default rule taken off $cleared nets"
 
 # Nets to route again
 # Every net on a new, resized or moved cell loses its wires, and the incremental global

@@ -8,6 +8,14 @@ synth = "build/pulse_compressor/synth.v"
 odb = "build/pulse_compressor/eco.odb"
 gds = "build/pulse_compressor/views/pulse_compressor.gds"
 
+# Layout decks
+# The kit's extra rule tables run flat on one thread. On this 4.7 mm2 die one of them
+# (front-end rules, 179 checks) had finished 45 checks after 2 h 48 min, so a whole run
+# can't end with them. They are left out for this design of over 10,000 cells, as the
+# release bar leaves them out; each run prints that they were.
+[decks]
+extra_rules = false
+
 # Modes
 [[mode]]
 name = "func"

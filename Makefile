@@ -2,6 +2,8 @@ DESIGN := pulse_compressor
 BUILD := build/$(DESIGN)
 KIT := build/kit
 THREADS ?= 4
+# Buffers beside weak drivers in the timing ECO: critical (see flow/eco.tcl) or none
+ECO_BUFFERS ?= critical
 TWIDDLE_WIDTH ?= 10
 CLOCK_PERIOD := 9.524
 
@@ -37,7 +39,7 @@ $(eval $(call stamp,pdn,,flow/common.tcl flow/pdn.tcl $(BUILD)/floorplan.odb))
 $(eval $(call stamp,place,,flow/common.tcl flow/place.tcl flow/scan.tcl constraints/func.sdc $(BUILD)/pdn.odb))
 $(eval $(call stamp,cts,,flow/common.tcl flow/cts.tcl constraints/func.sdc $(BUILD)/place.odb))
 $(eval $(call stamp,route,,flow/common.tcl flow/route.tcl constraints/func.sdc $(BUILD)/cts.odb))
-$(eval $(call stamp,eco,,flow/common.tcl flow/extract.tcl flow/eco.tcl flow/eco_reroute.tcl scripts/spef_opens.py constraints/func.sdc $(BUILD)/final.odb))
+$(eval $(call stamp,eco,$(ECO_BUFFERS),flow/common.tcl flow/extract.tcl flow/eco.tcl flow/eco_reroute.tcl scripts/spef_opens.py constraints/func.sdc $(BUILD)/final.odb))
 $(eval $(call stamp,gds,,scripts/stream_gds.py $(BUILD)/eco.odb))
 $(eval $(call stamp,views,,flow/common.tcl flow/views.tcl constraints/func.sdc $(BUILD)/eco.odb))
 
@@ -90,7 +92,7 @@ eco: $(BUILD)/eco.odb
 $(BUILD)/eco.odb: $(BUILD)/stamps/eco
 	DB=$(BUILD)/final.odb NAME=routed $(STAGE_ENV) $(OPENROAD) flow/extract.tcl 2>&1 | \
 	  tee $(BUILD)/logs/extract_routed.log
-	ECO_INPUT=$(BUILD)/final.odb ECO_PARASITICS=routed ECO_OUTPUT=eco \
+	ECO_INPUT=$(BUILD)/final.odb ECO_PARASITICS=routed ECO_OUTPUT=eco ECO_BUFFERS=$(ECO_BUFFERS) \
 	  $(STAGE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log
 	DB=$@ NAME=eco $(STAGE_ENV) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/extract_eco.log
 	status=0; python3 scripts/spef_opens.py $(BUILD)/eco_slow.spef $(BUILD)/eco_opens.txt || status=$$?; \

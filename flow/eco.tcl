@@ -126,26 +126,40 @@ puts "eco: $repeated clock buffers added halfway to far sinks"
 # Weak drivers of long wires
 # Single-strength gates (o21ai_1, xor2_1, the kit has no stronger ones) drive wires
 # across the delay-line macros with edges of 2 to 3 ns at the slow corner, and the
-# resizer can't buffer those nets on extracted parasitics. Each driver whose edge is
-# slower than 1 ns, or which drives a macro input at more than 0.45 ns, gets a buffer
-# beside it that drives the whole wire.
+# resizer can't buffer those nets on extracted parasitics. A driver gets a buffer beside
+# it that drives the whole wire when its edge is slower than 0.8 ns on a path with less
+# than 0.3 ns of setup slack, when any pin of its net sees more than 2 ns, or when it
+# drives a macro input at more than 0.45 ns. Buffering every edge over 1 ns (339 nets)
+# left the detailed router with about 440 markers over the macros after six passes,
+# where the first ECO's 230 nets had routed clean; ECO_BUFFERS = none leaves them out.
 set weak {}
-foreach pin [get_pins -filter "direction == output" */*] {
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net eq ""} continue
-  set slew [get_property $pin slew_max]
-  set macro_load 0
-  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-    set load_slew [get_property $load slew_max]
-    if {$load_slew > $slew} {
-      set slew $load_slew
-    }
-    if {[string match RM_* [get_property [$load instance] ref_name]] && $load_slew > 0.45} {
-      set macro_load 1
+if {$::env(ECO_BUFFERS) ne "none"} {
+  set critical [dict create]
+  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max 0.3] {
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] eq "output" && [get_property $pin slew_max] > 0.8} {
+        dict set critical [get_full_name $pin] 1
+      }
     }
   }
-  if {$slew > 1.0 || $macro_load} {
-    lappend weak $pin
+  foreach pin [get_pins -filter "direction == output" */*] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set slew [get_property $pin slew_max]
+    set macro_load 0
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set load_slew [get_property $load slew_max]
+      if {$load_slew > $slew} {
+        set slew $load_slew
+      }
+      if {[string match RM_* [get_property [$load instance] ref_name]] && $load_slew > 0.45} {
+        set macro_load 1
+      }
+    }
+    if {$slew > 2.0 || $macro_load || [dict exists $critical [get_full_name $pin]]} {
+      lappend weak $pin
+    }
   }
 }
 set driven 0

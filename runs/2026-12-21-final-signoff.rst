@@ -50,11 +50,11 @@ Causes
 
 Setup. The eight endpoints are the delay lines' write data and hold registers. Their paths cross the upper macro from the channel to the butterfly and back in one cycle, and the ECO's repair could only resize the crossing wires' drivers (``makeBufferedNet failed``). The sign-off figure, -0.745 ns, agrees with the flow's own extraction at 1.12 times nominal RC (-0.765 ns).
 
-Open trunk nets. The ECO's detailed route worked around the clock trunk's double-width wires and left six of them open between two trunk buffers. The ECO now routes every net with a non-default rule again whole.
+Open trunk nets. The ECO's detailed route reworked parts of six clock trunk nets, which carry the trunk's rule of double width and spacing, and left each open between two trunk buffers without a marker. None of the six had a changed cell. The next ECO takes the rule off before routing and checks its own extraction for open nets (``2026-12-21-eco-opens-and-buffers.rst``).
 
 Shift-mode resets. The constraints of commit c5bce13 bounded each reset pin to 5 ns, but in shift mode the pins drive every register's reset through the whole reset tree. Commit c0f4a54 restored the 10 ns input budget of their clock and held the path from ``rst_acq_n`` into the core side of the link to one shift period, which passed every shift timing item but broke the specification's 5 ns bound on crossings (``fail limits/shift: set_max_delay: 40 (at most 5)`` in the sdc check of CI's early run). Now ``rst_core_n`` keeps the 10 ns budget, and ``rst_acq_n`` is timed from the pin with no outside delay, as in the functional mode, under the 5 ns crossing bound. ``signoff --only slack,sdc`` on this database then passes every shift item.
 
-Slew. The 54 slow-corner pins sit on a few nets driven by weak gates across the macros. The ECO now gives every signal driver with more than 1 ns of slew a buffer beside it, and a clock sink that its strongest leaf buffer still reaches too slowly a buffer of its own.
+Slew. The 54 slow-corner pins are 17 drivers, their 34 loads and 3 store-bank inputs: single-strength gates driving wires across the macros, the same kind of net that holds the setup misses. The next ECO puts buffers beside such drivers (``2026-12-21-eco-opens-and-buffers.rst``).
 
 From the flow's own extraction of the same database, the store read paths keep 1.452 ns of setup slack at the slow corner, and the macro inputs +0.104 ns of hold slack at the slow corner and +0.026 ns at the fast one.
 

@@ -3,10 +3,14 @@ include = ["signoff/pulse_compressor.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
+# The build folder; -D build=FOLDER judges another build of the same flow
+[vars]
+build = "build/pulse_compressor"
+
 [files]
-synth = "build/pulse_compressor/synth.v"
-odb = "build/pulse_compressor/eco.odb"
-gds = "build/pulse_compressor/views/pulse_compressor.gds"
+synth = "$build/synth.v"
+odb = "$build/eco.odb"
+gds = "$build/views/pulse_compressor.gds"
 
 # Layout decks
 # The kit's extra rule tables run flat on one thread. On this 4.7 mm2 die one of them

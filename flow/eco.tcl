@@ -127,18 +127,20 @@ puts "eco: $repeated clock buffers added halfway to far sinks"
 # Single-strength gates (o21ai_1, xor2_1, the kit has no stronger ones) drive wires
 # across the delay-line macros with edges of 2 to 3 ns at the slow corner, and the
 # resizer can't buffer those nets on extracted parasitics. A driver gets a buffer beside
-# it that drives the whole wire when its edge is slower than 0.8 ns on a path with less
-# than 0.3 ns of setup slack, when any pin of its net sees more than 2 ns, or when it
-# drives a macro input at more than 0.45 ns. Buffering every edge over 1 ns (339 nets)
-# left the detailed router with about 440 markers over the macros after six passes,
-# where the first ECO's 230 nets had routed clean; ECO_BUFFERS = none leaves them out.
+# it that drives the whole wire when its edge is slower than 1 ns on a path that fails
+# setup, when any pin of its net sees more than 2.3 ns, or when it drives a macro input
+# at more than 0.5 ns. Each such net is routed again across the macros, and the router
+# clears TopMetal1 there slowly: with every edge over 1 ns buffered (339 nets) it stood
+# at about 440 markers after six passes, and with edges over 0.8 ns within 0.3 ns of
+# failing and pins over 2 ns (134 nets) at 28 after twenty. ECO_BUFFERS = none leaves
+# the buffers out.
 set weak {}
 if {$::env(ECO_BUFFERS) ne "none"} {
   set critical [dict create]
   foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
-                      -endpoint_path_count 1 -slack_max 0.3] {
+                      -endpoint_path_count 1 -slack_max 0] {
     foreach pin [[$path_end path] pins] {
-      if {[get_property $pin direction] eq "output" && [get_property $pin slew_max] > 0.8} {
+      if {[get_property $pin direction] eq "output" && [get_property $pin slew_max] > 1.0} {
         dict set critical [get_full_name $pin] 1
       }
     }
@@ -153,11 +155,11 @@ if {$::env(ECO_BUFFERS) ne "none"} {
       if {$load_slew > $slew} {
         set slew $load_slew
       }
-      if {[string match RM_* [get_property [$load instance] ref_name]] && $load_slew > 0.45} {
+      if {[string match RM_* [get_property [$load instance] ref_name]] && $load_slew > 0.5} {
         set macro_load 1
       }
     }
-    if {$slew > 2.0 || $macro_load || [dict exists $critical [get_full_name $pin]]} {
+    if {$slew > 2.3 || $macro_load || [dict exists $critical [get_full_name $pin]]} {
       lappend weak $pin
     }
   }

@@ -3,6 +3,8 @@ Runs
 
 Each run is named by its date and what it tried. Figures are at the slow corner (1.08 V, 125 C) with 5% OCV derates and 0.3 ns of setup uncertainty, from the flow's own timing report, with ideal clocks before the tree. Area is standard-cell area without the macros.
 
+``signoff.csv`` holds the figures of the last whole sign-off run (``2026-12-21-final-signoff-2.rst``). It is generated: ``signoff run signoff/pulse_compressor.toml --record`` writes it, and ``make signoff`` runs that command.
+
 .. list-table::
    :header-rows: 1
 
@@ -96,3 +98,21 @@ Each run is named by its date and what it tried. Figures are at the slow corner 
      - 0
      - see the record
      - not read
+   * - `2026-12-21 ECO: open trunk nets and buffers <2026-12-21-eco-opens-and-buffers.rst>`_
+     - 53cc882 to the routed database, ECO with ``ECO_BUFFERS=none``
+     - timing ECO, one round
+     - -0.755 (1.12 RC)
+     - -2.761
+     - +0.033 (fast)
+     - 0
+     - 0 router markers, 0 open nets
+     - not read
+   * - `2026-12-21 second final sign-off <2026-12-21-final-signoff-2.rst>`_
+     - the same database
+     - whole sign-off run, SIGNOFF OPEN
+     - -0.736
+     - -2.658
+     - +0.038 (fast)
+     - 0
+     - pass (main, front-end and well tables)
+     - 1,187,830

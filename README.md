@@ -4,30 +4,34 @@
 
 ![Routed layout, cells coloured by unit](runs/layout.png)
 
-The picture is the final database of the run in `runs/2026-12-21-timing-eco.rst` (commit 53f1c41 and its timing ECO): link receiver orange, parser and framer yellow, forward FFT light blue, spectrum multiplier pink, inverse FFT green, write packer red, trace store blue, SRAM macros dark grey. Store banks line the north edge and the delay-line and chirp macros the south edge, with each engine's delay-line registers in the channel between its two macros.
+The picture is the final database of `runs/2026-12-21-eco-opens-and-buffers.rst` (flow of commit 53cc882 to the routed database, ECO with `ECO_BUFFERS=none`): link receiver orange, parser and framer yellow, forward FFT light blue, spectrum multiplier pink, inverse FFT green, write packer red, trace store blue, SRAM macros dark grey. Store banks line the north edge and the delay-line and chirp macros the south edge, with each engine's delay-line registers in the channel between its two macros.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen: from here on an RTL change needs a reason from a report, a review or a failing test. The full design has been placed, routed with no router marker, repaired by a timing ECO on the routed database and streamed to GDS, and a whole `signoff run` was started on it in both modes at every corner (`runs/2026-12-21-final-signoff.rst`). Every check but DRC has reported, and the misses so far are listed in `signoff/pending` with their figures. The main one is setup at the slow corner: eight endpoints of the delay lines' write data and hold registers miss by up to 0.745 ns, because their paths cross the upper delay-line macro twice in one cycle. The ECO also left six clock-trunk nets open, which the routing, parasitics and LVS checks report. The kit's DRC deck was still running on the final GDS when this was written.
+The design is **not signed off**. The last whole `signoff run`, every group in both modes at every corner on the final database and GDS, ends `SIGNOFF OPEN`: 28 checks pass, DRC and LVS among them, and two stay open in `signoff/pending` (`runs/2026-12-21-final-signoff-2.rst`). They are setup at the slow corner, where 9 delay-line write data and hold registers miss by up to 0.736 ns, and slew, where 52 pins at the slow corner and 2 store-bank inputs at the typical and fast corners are over their limits. Both come from single-strength gates driving wires across the upper delay-line macros. An ECO that puts buffers beside those drivers (`ECO_BUFFERS=critical`) has not yet routed clean: the detailed router keeps about 30 to 120 markers on TopMetal1 and Metal5 over the macros. The kit's extra DRC rule tables were left out of the run (`decks.extra_rules = false`, as at a release for a design of over 10,000 cells), since one of them had checked 45 of its 179 rules after 2 h 48 min. The RTL is frozen: from here on an RTL change needs a reason from a report, a review or a failing test.
+
+The figures below come from that run (`runs/signoff.csv`, written by `signoff run ... --record`), unless the source column says otherwise.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Pair throughput, `bench_pair_cycles` | at most 256 | 255.99 | sign-off bench, final run |
-| Transmit throughput, `bench_transmit_cycles` | at most 4,100 | 4,096 | sign-off bench, final run |
-| Read latency without conflict, `bench_max_read_latency` | at most 7 | 7 | sign-off bench, final run |
-| Reads per cycle on distinct banks, `bench_max_read_rate` | at least 4 | 4 | sign-off bench, final run |
-| `clk_core` 105 MHz, setup at slow corner, 5% OCV | slack at least 0 | -0.745 ns, 8 endpoints (open) | sign-off slack, final run |
-| Hold at fast and slow corners | slack at least 0 | met in both modes | sign-off slack, final run |
-| `clk_acq` 100 MHz and port budgets | met | met | sign-off slack and clocks, final run |
-| Scan shift 25 MHz | met | met with the current shift constraints (`signoff --only slack,sdc` on the final database); the final run used earlier reset constraints and missed recovery | `runs/2026-12-21-final-signoff.rst` |
-| Utilization at the floorplan | 52% | 52.0%; 53.1% after placement | `scripts/check_floorplan.tcl`, final database |
+| Pair throughput, `bench_pair_cycles` | at most 256 | 255.99 | sign-off bench |
+| Transmit throughput, `bench_transmit_cycles` | at most 4,100 | 4,096 | sign-off bench |
+| Read latency without conflict, `bench_max_read_latency` | at most 7 | 7 | sign-off bench |
+| Reads per cycle on distinct banks, `bench_max_read_rate` | at least 4 | 4 | sign-off bench |
+| `clk_core` 105 MHz, setup at slow corner, 5% OCV | slack at least 0 | -0.736 ns, 9 of 19,775 endpoints, 2.658 ns in all (open) | sign-off slack |
+| Hold at fast and slow corners | slack at least 0 | +0.038 ns, both modes | sign-off slack |
+| `clk_acq` 100 MHz and port budgets | met | met | sign-off slack and clocks |
+| Scan shift 25 MHz | met | met | sign-off slack, mode `shift` |
+| Slew, capacitance, fanout | kit limits | slew open: 52 pins at slow (worst 3.323 ns against 2.507 ns), 2 store-bank inputs at typical (0.737 ns against 0.476 ns) and fast; capacitance and fanout met | sign-off electrical |
+| Utilization at the floorplan | 52% | 52.00% | `scripts/check_floorplan.tcl`, final database |
 | Outline | 4:1 strip, fixed at RTL freeze | core 4274.88 x 1065.96 um, die 4295.04 x 1088.64 um | floorplan, commit 53f1c41 |
 | Routing layers | Metal1 to TopMetal1 | Metal2 to TopMetal1 for signals, nothing on TopMetal2 | final GDS |
-| Static IR drop | at most 3% a rail | 0.10% VDD, 0.09% VSS | sign-off ir, final run |
-| DRC and LVS | clean | LVS: 11 of 12 items pass, the six open trunk nets fail. DRC: the kit's deck had not finished when this table was written. In the first run, the tables that finished found only the 806 errors at the abutting banks, which are now 4.8 um apart | sign-off drc and lvs, first and final runs |
+| Static IR drop | at most 3% a rail | 0.10% VDD (1.25 mV), 0.09% VSS | sign-off ir |
+| DRC and LVS | clean | DRC: the kit's main, front-end and well tables find nothing; extra tables not run. LVS: all 12 items pass, the SRAMs as black boxes | sign-off drc and lvs |
 | Memory set | no 2048x64 reference | pass | `scripts/check_memory_set.sh` |
 | Scan chains | 8, none crossing a domain | 7 x 1,194 to 1,195 on `clk_core`, 1 x 1,197 on `clk_acq`; shift simulation passes on the final database | `scripts/scan_shift_sim.sh` |
-| Size | about 33,000 cells | 54,957 cells without buffers and ties; sign-off size passes against the locked limit | synthesis, commit d9a88fe |
+| Size | about 33,000 cells | 54,961 cells, buffers and ties aside; sign-off size passes against the locked limit | sign-off size |
+| Power | reported | 131.2 mW | sign-off power |
 
 Figures for the outline at RTL freeze: synthesized and scan-replaced standard-cell area 1,062,268 um2, macro area 1,307,230 um2, core 4274.88 x 1065.96 um (4,556,851 um2 at 52.0%), die 4295.04 x 1088.64 um.
 
@@ -58,4 +62,4 @@ The test command, which continuous integration runs on a clean clone:
 
 It runs the open-net check on its two cases, checks the model and the generated cases, runs `signoff run signoff/pulse_compressor.toml --only lock,design,bench,coverage,mutants`, runs the flow through placement with the memory-set and floorplan checks, and runs `signoff run --early` on the placed database.
 
-The stages run in order, each from the checkpoint of the one before, in `build/pulse_compressor/`: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco` (one round of timing repair on the routed database's extracted parasitics, buffers beside weak drivers of long wires, an incremental route, and a check of its own extraction for open nets, whose nets are routed again), `gds` and `views` (GDS, LEF abstract, netlist, SDC, and Liberty and SPEF for each corner, in `views/`). A stage is redone when the content of its inputs changes. `make signoff` cleans the build, runs every stage to the views, then runs `signoff run signoff/pulse_compressor.toml` and the project's own checks (scan shift simulation, four-state simulation, memory set, clock report and the floorplan check on the final database). `make signoff-checks` does the same on the build as it stands, which make first brings up to date stage by stage, and records the run's figures in `runs/signoff.csv`. `make test-opens` shows the open-net check passing a whole net and failing an open one. `make power-sources` writes the sign-off feed points from the power grid. `make model` runs the Murphi models (outside CI). `THREADS` sets the thread count of each tool, `ECO_BUFFERS` the ECO's driver buffers (`critical`, the default, or `none`), and `TWIDDLE_WIDTH` the twiddle width (10, accepted 10 to 14). `build/` may be a link to a cache folder; nothing under it is committed.
+The stages run in order, each from the checkpoint of the one before, in `build/pulse_compressor/`: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco` (one round of timing repair on the routed database's extracted parasitics, with `ECO_BUFFERS=critical` buffers beside weak drivers of long wires, an incremental route, and a check of its own extraction for open nets, whose nets are routed again), `gds` and `views` (GDS, LEF abstract, netlist, SDC, and Liberty and SPEF for each corner, in `views/`). A stage is redone when the content of its inputs changes. `make signoff` cleans the build, runs every stage to the views, then runs `signoff run signoff/pulse_compressor.toml` and the project's own checks (scan shift simulation, four-state simulation, memory set, clock report and the floorplan check on the final database). `make signoff-checks` does the same on the build as it stands, which make first brings up to date stage by stage, and records the run's figures in `runs/signoff.csv`. `make test-opens` shows the open-net check passing a whole net and failing an open one. `make power-sources` writes the sign-off feed points from the power grid. `make model` runs the Murphi models (outside CI). `THREADS` sets the thread count of each tool, `ECO_BUFFERS` the ECO's driver buffers (`none`, the default, or `critical`, which has not yet routed clean), and `TWIDDLE_WIDTH` the twiddle width (10, accepted 10 to 14). `build/` may be a link to a cache folder; nothing under it is committed.

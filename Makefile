@@ -2,7 +2,7 @@ DESIGN := pulse_compressor
 BUILD := build/$(DESIGN)
 KIT := build/kit
 THREADS ?= 4
-# Buffers beside weak drivers in the timing ECO: none, or critical (see flow/eco.tcl)
+# Buffers beside weak drivers in the timing ECO: none, slew or critical (see flow/eco.tcl)
 ECO_BUFFERS ?= none
 TWIDDLE_WIDTH ?= 10
 CLOCK_PERIOD := 9.524

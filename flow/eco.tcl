@@ -132,13 +132,18 @@ puts "eco: $repeated clock buffers added halfway to far sinks"
 # at more than 0.5 ns. Each such net is routed again across the macros, and the router
 # clears TopMetal1 there slowly: with every edge over 1 ns buffered (339 nets) it stood
 # at about 440 markers after six passes, and with edges over 0.8 ns within 0.3 ns of
-# failing and pins over 2 ns (134 nets) at 28 after twenty. ECO_BUFFERS = none leaves
-# the buffers out.
+# failing and pins over 2 ns (134 nets) at 28 after twenty. ECO_BUFFERS = slew buffers
+# only the nets over 2.3 ns and the macro inputs, and none leaves the buffers out.
 set weak {}
 if {$::env(ECO_BUFFERS) ne "none"} {
   set critical [dict create]
-  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
-                      -endpoint_path_count 1 -slack_max 0] {
+  if {$::env(ECO_BUFFERS) eq "critical"} {
+    set failing [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
+                   -endpoint_path_count 1 -slack_max 0]
+  } else {
+    set failing {}
+  }
+  foreach path_end $failing {
     foreach pin [[$path_end path] pins] {
       if {[get_property $pin direction] eq "output" && [get_property $pin slew_max] > 1.0} {
         dict set critical [get_full_name $pin] 1

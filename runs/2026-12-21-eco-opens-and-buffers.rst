@@ -1,7 +1,7 @@
 ECO: open trunk nets and buffers beside weak drivers
 ====================================================
 
-The flow was built again by make from synthesis to the routed database at commit 53cc882 on 12 threads (``make route THREADS=12``). Its routed database gives the same figures as the one of ``2026-12-21-timing-eco.rst``: setup -2.893 ns on nominal extraction, 0 router markers, and -3.813 ns, TNS -92.861 ns at slow on the ECO's extraction at 1.12 times nominal RC. Each ECO below starts from that database.
+The flow was built again by make from synthesis to the routed database on 12 threads (``make route THREADS=12``), with stage scripts that are the same from commit 6316c3e on. Each ECO ran by ``make eco`` in a copy of that build, on 6 to 8 threads. Its routed database gives the same figures as the one of ``2026-12-21-timing-eco.rst``: setup -2.893 ns on nominal extraction, 0 router markers, and -3.813 ns, TNS -92.861 ns at slow on the ECO's extraction at 1.12 times nominal RC. Each ECO below starts from that database.
 
 What the first ECO left
 -----------------------
@@ -26,6 +26,9 @@ macro-input nets, first     buffers)        24, 24, 17, 43, 32, 29, 28, 28 marke
 thresholds                                  the macros at the end; stopped after 22 passes
 ``ECO_BUFFERS=critical``    397 (83 new     1666, 320, 321, 147, 134, 125, 121, 121, 121 markers; stopped
 as committed                buffers)
+``ECO_BUFFERS=slew``: nets  345 (55 new     1395, 302, 238, 131, 124, 124, 122, 120, 120 markers; no longer
+over 2.3 ns and macro       buffers)        falling after nine passes
+inputs only
 ``ECO_BUFFERS=none``        231             0 markers after four passes and the antenna pass, 0 open nets.
                                             Setup -0.755 ns, TNS -2.761 ns at slow; hold +0.033 ns fast,
                                             +0.108 ns slow (own extraction)
@@ -35,4 +38,4 @@ In each ECO the non-default rule comes off every net before the detailed router 
 
 The first ``critical`` set was every driver slower than 0.8 ns on a path within 0.3 ns of failing setup at slow (60 drivers on the routed database), every net with a pin over 2 ns (78), and every macro input over 0.45 ns. The committed set is every driver slower than 1 ns on a failing path, every net with a pin over 2.3 ns, and every macro input over 0.5 ns. Neither routed clean, so the final database comes from ``ECO_BUFFERS=none``, the default, and its sign-off run is ``2026-12-21-final-signoff-2.rst``.
 
-Each rerouted net crosses the macros again, and the markers that stay are TopMetal1 spacing and shorts there. The kit's technology LEF gives TopMetal1 a pitch of 2.28 um for wires 1.64 um wide and 1.64 um apart, so only 70% of its tracks can carry a wire beside another, while the global router counts them all less the 15% reserve. An ECO that counts on 60% of the TopMetal1 tracks in its incremental global route was started last; its result is not in this record.
+Each rerouted net crosses the macros again, and the markers that stay are TopMetal1 spacing and shorts there. The kit's technology LEF gives TopMetal1 a pitch of 2.28 um for wires 1.64 um wide and 1.64 um apart, so only 70% of its tracks can carry a wire beside another, while the global router counts them all less the 15% reserve. An ECO with the committed ``critical`` set that counted on 60% of the TopMetal1 tracks in its incremental global route (``set_global_routing_layer_adjustment TopMetal1 0.4``) went 1533, 335, 355, 200, 189 markers in its first five passes, much as the first set had, and was stopped; the setting was not kept.

@@ -1,7 +1,7 @@
 Second final sign-off run
 =========================
 
-``signoff run signoff/pulse_compressor.toml -D build=build/e0 --out build/signoff_e0b -j 7 --record``: every group, both modes, all three corners, on the database and GDS of the ``ECO_BUFFERS=none`` ECO of ``2026-12-21-eco-opens-and-buffers.rst``. The flow was built by make at commit 53cc882 up to the routed database (``make route THREADS=12``), and that build was copied to ``build/e0`` for the ECO (``make eco BUILD=build/e0 ECO_BUFFERS=none THREADS=6``), the GDS and the views (``make gds views``, same settings). The sign-off configuration and pending list are those of the commit that adds this record. The kit's extra DRC tables were left out (``decks.extra_rules = false``). The run took 33 minutes on 7 cores and wrote ``runs/signoff.csv``.
+``signoff run signoff/pulse_compressor.toml -D build=build/e0 --out build/signoff_e0b -j 7 --record``: every group, both modes, all three corners, on the database and GDS of the ``ECO_BUFFERS=none`` ECO of ``2026-12-21-eco-opens-and-buffers.rst``. The flow was built by make from an empty build folder up to the routed database (``make route THREADS=12``), with stage scripts that are the same from commit 6316c3e to 4274ea4. That build was copied to ``build/e0`` for the ECO at commit fccf3eb (``make eco BUILD=build/e0 ECO_BUFFERS=none THREADS=6``; with ``none`` the ECO does the same at 4274ea4), then the GDS and the views (``make gds views``, same settings). The sign-off configuration and pending list are those of the commit that adds this record. The kit's extra DRC tables were left out (``decks.extra_rules = false``). The run took 33 minutes on 7 cores and wrote ``runs/signoff.csv``.
 
 A first run of the same command, with the pending list of the run before, gave the same figures for every check. It failed parasitics, routing, LVS and clocks only because pending rows named items that now pass, and those rows were taken out.
 

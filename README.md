@@ -4,13 +4,13 @@
 
 ![Routed layout, cells coloured by unit](runs/layout.png)
 
-The picture is the final database of `runs/2026-12-21-eco-opens-and-buffers.rst` (flow of commit 53cc882 to the routed database, ECO with `ECO_BUFFERS=none`): link receiver orange, parser and framer yellow, forward FFT light blue, spectrum multiplier pink, inverse FFT green, write packer red, trace store blue, SRAM macros dark grey. Store banks line the north edge and the delay-line and chirp macros the south edge, with each engine's delay-line registers in the channel between its two macros.
+The picture is the final database of `runs/2026-12-21-final-signoff-2.rst` (stage scripts of commit 6316c3e to the routed database, ECO of commit fccf3eb with `ECO_BUFFERS=none`): link receiver orange, parser and framer yellow, forward FFT light blue, spectrum multiplier pink, inverse FFT green, write packer red, trace store blue, SRAM macros dark grey. Store banks line the north edge and the delay-line and chirp macros the south edge, with each engine's delay-line registers in the channel between its two macros.
 
 ## Status
 
-The design is **not signed off**. The last whole `signoff run`, every group in both modes at every corner on the final database and GDS, ends `SIGNOFF OPEN`: 28 checks pass, DRC and LVS among them, and two stay open in `signoff/pending` (`runs/2026-12-21-final-signoff-2.rst`). They are setup at the slow corner, where 9 delay-line write data and hold registers miss by up to 0.736 ns, and slew, where 52 pins at the slow corner and 2 store-bank inputs at the typical and fast corners are over their limits. Both come from single-strength gates driving wires across the upper delay-line macros. An ECO that puts buffers beside those drivers (`ECO_BUFFERS=critical`) has not yet routed clean: the detailed router keeps about 30 to 120 markers on TopMetal1 and Metal5 over the macros. The kit's extra DRC rule tables were left out of the run (`decks.extra_rules = false`, as at a release for a design of over 10,000 cells), since one of them had checked 45 of its 179 rules after 2 h 48 min. The RTL is frozen: from here on an RTL change needs a reason from a report, a review or a failing test.
+The design is **not signed off**. The last whole `signoff run`, every group in both modes at every corner on the final database and GDS, ends `SIGNOFF OPEN`: 28 checks pass, DRC and LVS among them, and two stay open in `signoff/pending` (`runs/2026-12-21-final-signoff-2.rst`). They are setup at the slow corner, where 9 delay-line write data and hold registers miss by up to 0.736 ns, and slew, where 52 pins at the slow corner and 2 store-bank inputs at the typical and fast corners are over their limits. Both come from single-strength gates driving wires across the upper delay-line macros. An ECO that puts buffers beside those drivers has not yet routed clean: with 134, 83 or 55 new buffers (`ECO_BUFFERS=critical` at two sets of thresholds, `ECO_BUFFERS=slew`) the detailed router stays at 28 to 121 markers on TopMetal1 and Metal5 over the macros, where the rerouted nets cross (`runs/2026-12-21-eco-opens-and-buffers.rst`). The kit's extra DRC rule tables were left out of the run (`decks.extra_rules = false`, as at a release for a design of over 10,000 cells), since one of them had checked 45 of its 179 rules after 2 h 48 min. The RTL is frozen: from here on an RTL change needs a reason from a report, a review or a failing test.
 
-The figures below come from that run (`runs/signoff.csv`, written by `signoff run ... --record`), unless the source column says otherwise.
+The figures below come from that run (`runs/signoff.csv`, written by `signoff run ... --record`) on that database, with the configuration and pending list of commit 4274ea4, unless the source column says otherwise.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -62,4 +62,4 @@ The test command, which continuous integration runs on a clean clone:
 
 It runs the open-net check on its two cases, checks the model and the generated cases, runs `signoff run signoff/pulse_compressor.toml --only lock,design,bench,coverage,mutants`, runs the flow through placement with the memory-set and floorplan checks, and runs `signoff run --early` on the placed database.
 
-The stages run in order, each from the checkpoint of the one before, in `build/pulse_compressor/`: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco` (one round of timing repair on the routed database's extracted parasitics, with `ECO_BUFFERS=critical` buffers beside weak drivers of long wires, an incremental route, and a check of its own extraction for open nets, whose nets are routed again), `gds` and `views` (GDS, LEF abstract, netlist, SDC, and Liberty and SPEF for each corner, in `views/`). A stage is redone when the content of its inputs changes. `make signoff` cleans the build, runs every stage to the views, then runs `signoff run signoff/pulse_compressor.toml` and the project's own checks (scan shift simulation, four-state simulation, memory set, clock report and the floorplan check on the final database). `make signoff-checks` does the same on the build as it stands, which make first brings up to date stage by stage, and records the run's figures in `runs/signoff.csv`. `make test-opens` shows the open-net check passing a whole net and failing an open one. `make power-sources` writes the sign-off feed points from the power grid. `make model` runs the Murphi models (outside CI). `THREADS` sets the thread count of each tool, `ECO_BUFFERS` the ECO's driver buffers (`none`, the default, or `critical`, which has not yet routed clean), and `TWIDDLE_WIDTH` the twiddle width (10, accepted 10 to 14). `build/` may be a link to a cache folder; nothing under it is committed.
+The stages run in order, each from the checkpoint of the one before, in `build/pulse_compressor/`: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco` (one round of timing repair on the routed database's extracted parasitics, with `ECO_BUFFERS=critical` buffers beside weak drivers of long wires, an incremental route, and a check of its own extraction for open nets, whose nets are routed again), `gds` and `views` (GDS, LEF abstract, netlist, SDC, and Liberty and SPEF for each corner, in `views/`). A stage is redone when the content of its inputs changes. `make signoff` cleans the build, runs every stage to the views, then runs `signoff run signoff/pulse_compressor.toml` and the project's own checks (scan shift simulation, four-state simulation, memory set, clock report and the floorplan check on the final database). `make signoff-checks` does the same on the build as it stands, which make first brings up to date stage by stage, and records the run's figures in `runs/signoff.csv`. `make test-opens` shows the open-net check passing a whole net and failing an open one. `make power-sources` writes the sign-off feed points from the power grid. `make model` runs the Murphi models (outside CI). `THREADS` sets the thread count of each tool, `ECO_BUFFERS` the ECO's driver buffers (`none`, the default, or `slew` or `critical`, which have not yet routed clean), and `TWIDDLE_WIDTH` the twiddle width (10, accepted 10 to 14). `build/` may be a link to a cache folder; nothing under it is committed.

@@ -26,8 +26,8 @@ macro-input nets, first     buffers)        24, 24, 17, 43, 32, 29, 28, 28 marke
 thresholds                                  the macros at the end; stopped after 22 passes
 ``ECO_BUFFERS=critical``    397 (83 new     1666, 320, 321, 147, 134, 125, 121, 121, 121 markers; stopped
 as committed                buffers)
-``ECO_BUFFERS=slew``: nets  345 (55 new     1395, 302, 238, 131, 124, 124, 122, 120, 120 markers; no longer
-over 2.3 ns and macro       buffers)        falling after nine passes
+``ECO_BUFFERS=slew``: nets  345 (55 new     1395, 302, 238, 131, 124, 124, 122, 120, 120 markers, a few
+over 2.3 ns and macro       buffers)        fewer a pass at the end; stopped
 inputs only
 ``ECO_BUFFERS=none``        231             0 markers after four passes and the antenna pass, 0 open nets.
                                             Setup -0.755 ns, TNS -2.761 ns at slow; hold +0.033 ns fast,

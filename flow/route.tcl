@@ -44,10 +44,19 @@ estimate_parasitics -global_routing
 report_timing_line "global route"
 
 # Repair on global-route parasitics
-# Setup reads pessimistic here and is left to the tree stage. Slew, capacitance and
-# hold are repaired at both corners, and the moved cells are routed again.
+# Single-strength gates (o21ai_1, xor2_1) drive wires across the delay-line macros. On
+# global-route parasitics their edges stayed under the slew limit, so they were left
+# alone, yet extraction put them at up to 3.3 ns against 2.507 ns, with setup misses of
+# up to 0.74 ns through them, and an ECO on the routed database could not buffer them
+# without leaving the router with markers over the macros. Slew and capacitance are
+# therefore repaired here with margins of 50% and 20% (187 buffers in 168 nets took
+# setup from -3.386 to -0.909 ns at slow), then setup with 0.3 ns of margin, then hold
+# at both corners, and the new and moved cells are routed again.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 50 -cap_margin 20
+report_timing_line "global route, slew repaired"
+repair_timing -setup -setup_margin 0.3 -repair_tns 100
+report_timing_line "global route, setup repaired"
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt

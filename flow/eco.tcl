@@ -249,7 +249,13 @@ global_route -end_incremental -congestion_report_file $out/$::env(ECO_OUTPUT)_co
 # Detailed route, antennas and fill
 set route_arguments [list -output_drc $out/$::env(ECO_OUTPUT)_drc.rpt -save_guide_updates -verbose 1]
 detailed_route {*}$route_arguments
-if {[repair_antennas sg13g2_antennanp]} {
+
+# Antennas
+# One round of diodes left two nets over the limit (ratios 203 and 241 against 200 in
+# sign-off's check). Up to three rounds run, each with a 20% margin on the ratio, while
+# the check still finds a net.
+for {set round 0} {$round < 3} {incr round} {
+  if {![repair_antennas sg13g2_antennanp -ratio_margin 20]} break
   detailed_route {*}$route_arguments
 }
 check_antennas -report_file $out/$::env(ECO_OUTPUT)_antennas.rpt

@@ -54,7 +54,7 @@ Plan review
      - ``VDDARRAY!`` runs on Metal4 above the pin band of every macro, so Metal5 straps over the pin band only left the array supply open.
      - serious
      - Metal5 straps cross every macro over its full height, and ``VDDARRAY!`` joins ``VDD`` in the global connections.
-     - Floorplan check and the power grid of the placed run. In the last whole sign-off run (runs/2026-12-21-final-signoff-2.rst) the macros and grid checks pass, static IR drop is 0.10% on VDD and 0.09% on VSS, and every LVS item passes, opens and shorts included. The run before it (runs/2026-12-21-final-signoff.rst) failed LVS on six clock trunk nets that the first timing ECO had left open.
+     - Floorplan check and the power grid of the placed run. In the last whole sign-off run (runs/2026-12-21-final-signoff-3.rst) the macros and grid checks pass, static IR drop is 0.11% on VDD and 0.10% on VSS, and every LVS item passes, opens and shorts included. The run before it (runs/2026-12-21-final-signoff.rst) failed LVS on six clock trunk nets that the first timing ECO had left open.
    * - 9
      - A 50 um channel between facing delay-line macros was filled with registers, butterflies and hold cells before the tree and repair.
      - serious
@@ -64,7 +64,7 @@ Plan review
      - The read budget took the SRAM access at a sharp slew and light load and a plain flip-flop setup, and left out the macro input hold of up to 1.05 ns.
      - serious
      - Every macro's clock arrives about 0.5 ns before the registers around it, and delay cells fix the remaining hold.
-     - Timing of the final database on extracted parasitics (runs/2026-12-21-final-signoff.rst): the store read paths have 1.452 ns of setup slack at the slow corner, and the macro inputs +0.104 ns of hold slack at the slow corner and +0.026 ns at the fast one, with each macro's clock 0.41 to 0.56 ns ahead of its registers at the slow corner. Sign-off finds no hold miss at either corner. In the last whole run (runs/2026-12-21-final-signoff-2.rst) the worst macro input hold is +0.105 ns at the slow corner and +0.070 ns at the typical one (store bank 2 ``A_DIN[13]``), and the worst hold of all +0.038 ns at the fast corner, on a register path.
+     - Timing of the final database on extracted parasitics (runs/2026-12-21-final-signoff.rst): the store read paths have 1.452 ns of setup slack at the slow corner, and the macro inputs +0.104 ns of hold slack at the slow corner and +0.026 ns at the fast one, with each macro's clock 0.41 to 0.56 ns ahead of its registers at the slow corner. Sign-off finds no hold miss at either corner. In the last whole run (runs/2026-12-21-final-signoff-3.rst) no hold item fails, and the worst hold of all is +0.038 ns at the fast corner, on a register path.
    * - 11
      - Sized at 52% from the scan netlist, the final layout reads 55 to 56% after the tree and repair.
      - serious

@@ -39,3 +39,27 @@ In each ECO the non-default rule comes off every net before the detailed router 
 The first ``critical`` set was every driver slower than 0.8 ns on a path within 0.3 ns of failing setup at slow (60 drivers on the routed database), every net with a pin over 2 ns (78), and every macro input over 0.45 ns. The committed set is every driver slower than 1 ns on a failing path, every net with a pin over 2.3 ns, and every macro input over 0.5 ns. Neither routed clean, so the final database comes from ``ECO_BUFFERS=none``, the default, and its sign-off run is ``2026-12-21-final-signoff-2.rst``.
 
 Each rerouted net crosses the macros again, and the markers that stay are TopMetal1 spacing and shorts there. The kit's technology LEF gives TopMetal1 a pitch of 2.28 um for wires 1.64 um wide and 1.64 um apart, so only 70% of its tracks can carry a wire beside another, while the global router counts them all less the 15% reserve. An ECO with the committed ``critical`` set that counted on 60% of the TopMetal1 tracks in its incremental global route (``set_global_routing_layer_adjustment TopMetal1 0.4``) went 1533, 335, 355, 200, 189 markers in its first five passes, much as the first set had, and was stopped; the setting was not kept.
+
+Repair at global route instead
+------------------------------
+
+The weak drivers were then repaired before detailed routing. The routing stage runs ``repair_design -slew_margin 50 -cap_margin 20`` and ``repair_timing -setup -setup_margin 0.3`` on global-route parasitics ahead of its hold repair (commit 133adfa), and was run again by make from the tree stage's database on 14 threads (``make gds views BUILD=build/r1 THREADS=14``, ECO with ``ECO_BUFFERS=none``):
+
+======================================  ===========================================================
+Step                                    Setup at slow, hold (flow's own timing)
+======================================  ===========================================================
+global route                            -3.386 ns, TNS -42.833 ns
+after ``repair_design`` with margins    -0.909 ns, TNS -3.162 ns; 187 buffers in 168 nets, 69
+                                        cells resized
+after ``repair_timing -setup``          +0.344 ns
+detailed route                          0 markers after the antenna pass; -0.292 ns on nominal
+                                        extraction, -0.878 ns, TNS -1.146 ns at 1.12 RC
+ECO (43 cells, 85 nets rerouted)        0 markers, 0 open nets; setup +0.005 ns at slow, hold
+                                        +0.031 ns fast, +0.090 ns slow. Sign-off's antenna check
+                                        found 2 nets over the limit (ratios 202.8 and 240.9)
+ECO with up to three antenna rounds     14 and then 4 diodes, 0 markers, 0 antenna violations, 0
+at a 20% margin (commit 2603a61)        open nets; setup -0.003 ns at slow, hold +0.031 ns fast,
+                                        +0.090 ns slow. Sign-off: setup +0.008 ns
+======================================  ===========================================================
+
+Its sign-off run is ``2026-12-21-final-signoff-3.rst``.

@@ -3,7 +3,7 @@ Runs
 
 Each run is named by its date and what it tried. Figures are at the slow corner (1.08 V, 125 C) with 5% OCV derates and 0.3 ns of setup uncertainty, from the flow's own timing report, with ideal clocks before the tree. Area is standard-cell area without the macros.
 
-``signoff.csv`` holds the figures of the last whole sign-off run (``2026-12-21-final-signoff-2.rst``). It is generated: ``signoff run signoff/pulse_compressor.toml --record`` writes it, and ``make signoff`` runs that command.
+``signoff.csv`` holds the figures of the last whole sign-off run (``2026-12-21-final-signoff-3.rst``). It is generated: ``signoff run signoff/pulse_compressor.toml --record`` writes it, and ``make signoff`` runs that command.
 
 .. list-table::
    :header-rows: 1
@@ -116,3 +116,12 @@ Each run is named by its date and what it tried. Figures are at the slow corner 
      - 0
      - pass (main, front-end and well tables)
      - 1,187,830
+   * - `2026-12-21 third final sign-off <2026-12-21-final-signoff-3.rst>`_
+     - 2603a61
+     - whole sign-off run, SIGNOFF PASS
+     - +0.008
+     - 0
+     - +0.038 (fast)
+     - 0
+     - pass (main, front-end and well tables)
+     - 1,190,929

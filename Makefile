@@ -1,9 +1,9 @@
 DESIGN := pulse_compressor
 BUILD := build/$(DESIGN)
 KIT := build/kit
-THREADS ?= 4
-# Buffers beside weak drivers in the timing ECO: none, slew or critical (see flow/eco.tcl)
-ECO_BUFFERS ?= none
+# One thread count for every stage: the placer, router and repairs give results that
+# depend on it, so it goes into each layout stage's stamp as well.
+THREADS ?= 12
 TWIDDLE_WIDTH ?= 10
 CLOCK_PERIOD := 9.524
 
@@ -34,14 +34,14 @@ endef
 
 $(eval $(call stamp,kit,,flow/kit.sh flow/withdrawn_memories.txt $(SRAM_WRAPPERS)))
 $(eval $(call stamp,synth,$(TWIDDLE_WIDTH) $(CLOCK_PERIOD) $(RTL_FILES),flow/synth.tcl flow/buffers.v $(RTL_FILES) $(KIT)/memories.txt $(KIT)/macros.txt))
-$(eval $(call stamp,floorplan,,flow/common.tcl flow/floorplan.tcl constraints/pin_order.tcl constraints/func.sdc $(BUILD)/synth.v))
-$(eval $(call stamp,pdn,,flow/common.tcl flow/pdn.tcl $(BUILD)/floorplan.odb))
-$(eval $(call stamp,place,,flow/common.tcl flow/place.tcl flow/scan.tcl constraints/func.sdc $(BUILD)/pdn.odb))
-$(eval $(call stamp,cts,,flow/common.tcl flow/cts.tcl constraints/func.sdc $(BUILD)/place.odb))
-$(eval $(call stamp,route,,flow/common.tcl flow/route.tcl constraints/func.sdc $(BUILD)/cts.odb))
-$(eval $(call stamp,eco,$(ECO_BUFFERS),flow/common.tcl flow/extract.tcl flow/eco.tcl flow/eco_reroute.tcl scripts/spef_opens.py constraints/func.sdc $(BUILD)/final.odb))
+$(eval $(call stamp,floorplan,$(THREADS),flow/common.tcl flow/floorplan.tcl constraints/pin_order.tcl constraints/func.sdc $(BUILD)/synth.v))
+$(eval $(call stamp,pdn,$(THREADS),flow/common.tcl flow/pdn.tcl $(BUILD)/floorplan.odb))
+$(eval $(call stamp,place,$(THREADS),flow/common.tcl flow/place.tcl flow/scan.tcl constraints/func.sdc $(BUILD)/pdn.odb))
+$(eval $(call stamp,cts,$(THREADS),flow/common.tcl flow/cts.tcl constraints/func.sdc $(BUILD)/place.odb))
+$(eval $(call stamp,route,$(THREADS),flow/common.tcl flow/routing_layers.tcl flow/route.tcl constraints/func.sdc $(BUILD)/cts.odb))
+$(eval $(call stamp,eco,$(THREADS),flow/common.tcl flow/routing_layers.tcl flow/extract.tcl flow/eco.tcl flow/eco_reroute.tcl scripts/spef_opens.py constraints/func.sdc $(BUILD)/final.odb))
 $(eval $(call stamp,gds,,scripts/stream_gds.py $(BUILD)/eco.odb))
-$(eval $(call stamp,views,,flow/common.tcl flow/views.tcl constraints/func.sdc $(BUILD)/eco.odb))
+$(eval $(call stamp,views,$(THREADS),flow/common.tcl flow/views.tcl constraints/func.sdc $(BUILD)/eco.odb))
 
 # Stages
 .PHONY: all kit memcheck synth floorplan pdn place cts route eco gds views power-sources picture check-floorplan ci-flow clean FORCE
@@ -92,7 +92,7 @@ eco: $(BUILD)/eco.odb
 $(BUILD)/eco.odb: $(BUILD)/stamps/eco
 	DB=$(BUILD)/final.odb NAME=routed $(STAGE_ENV) $(OPENROAD) flow/extract.tcl 2>&1 | \
 	  tee $(BUILD)/logs/extract_routed.log
-	ECO_INPUT=$(BUILD)/final.odb ECO_PARASITICS=routed ECO_OUTPUT=eco ECO_BUFFERS=$(ECO_BUFFERS) \
+	ECO_INPUT=$(BUILD)/final.odb ECO_PARASITICS=routed ECO_OUTPUT=eco \
 	  $(STAGE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log
 	DB=$@ NAME=eco $(STAGE_ENV) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/extract_eco.log
 	status=0; python3 scripts/spef_opens.py $(BUILD)/eco_slow.spef $(BUILD)/eco_opens.txt || status=$$?; \
@@ -169,7 +169,7 @@ OWN_CHECKS := scripts/scan_shift_sim.sh scripts/x_check.sh scripts/check_memory_
 
 # signoff-checks does the same on the build as it stands, which make brings up to date
 # stage by stage; the record of the run goes to runs/signoff.csv.
-SIGNOFF_CORES ?= 12
+SIGNOFF_CORES ?= $(THREADS)
 
 .PHONY: signoff signoff-checks
 signoff:

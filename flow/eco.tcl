@@ -123,65 +123,6 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "eco: $repeated clock buffers added halfway to far sinks"
 
-# Weak drivers of long wires
-# Single-strength gates (o21ai_1, xor2_1, the kit has no stronger ones) drive wires
-# across the delay-line macros with edges of 2 to 3 ns at the slow corner, and the
-# resizer can't buffer those nets on extracted parasitics. A driver gets a buffer beside
-# it that drives the whole wire when its edge is slower than 1 ns on a path that fails
-# setup, when any pin of its net sees more than 2.3 ns, or when it drives a macro input
-# at more than 0.5 ns. Each such net is routed again across the macros, and the router
-# clears TopMetal1 there slowly: with every edge over 1 ns buffered (339 nets) it stood
-# at about 440 markers after six passes, and with edges over 0.8 ns within 0.3 ns of
-# failing and pins over 2 ns (134 nets) at 28 after twenty. ECO_BUFFERS = slew buffers
-# only the nets over 2.3 ns and the macro inputs, and none leaves the buffers out.
-set weak {}
-if {$::env(ECO_BUFFERS) ne "none"} {
-  set critical [dict create]
-  if {$::env(ECO_BUFFERS) eq "critical"} {
-    set failing [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
-                   -endpoint_path_count 1 -slack_max 0]
-  } else {
-    set failing {}
-  }
-  foreach path_end $failing {
-    foreach pin [[$path_end path] pins] {
-      if {[get_property $pin direction] eq "output" && [get_property $pin slew_max] > 1.0} {
-        dict set critical [get_full_name $pin] 1
-      }
-    }
-  }
-  foreach pin [get_pins -filter "direction == output" */*] {
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} continue
-    set slew [get_property $pin slew_max]
-    set macro_load 0
-    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-      set load_slew [get_property $load slew_max]
-      if {$load_slew > $slew} {
-        set slew $load_slew
-      }
-      if {[string match RM_* [get_property [$load instance] ref_name]] && $load_slew > 0.5} {
-        set macro_load 1
-      }
-    }
-    if {$slew > 2.3 || $macro_load || [dict exists $critical [get_full_name $pin]]} {
-      lappend weak $pin
-    }
-  }
-}
-set driven 0
-foreach pin $weak {
-  set driver [sta::sta_to_db_pin $pin]
-  set driver_inst [$driver getInst]
-  if {[$driver_inst isBlock] || [$driver getNet] eq "NULL"} continue
-  set net [$driver getNet]
-  if {[$net getSigType] eq "CLOCK"} continue
-  set loads [concat [lsearch -all -inline -not -exact [$net getITerms] $driver] [$net getBTerms]]
-  insert_driver $net sg13g2_buf_8 [$net getName]_drive $loads {*}[$driver_inst getLocation]
-  incr driven
-}
-puts "eco: $driven buffers added beside weak drivers of long wires"
-
 # Repair
 # Slew, capacitance and fanout first, then setup, then hold at both corners. A new or
 # rerouted net has no extracted parasitics here, and a first ECO lost 0.4 ns on the

@@ -15,14 +15,7 @@ proc report_timing_line {label} {
 }
 
 # Layers
-# Signals and clocks stay on Metal2 to TopMetal1, since TopMetal2 carries the chip grid.
-# Metal2 and Metal3 keep 70% of their tracks. Holding Metal2 to a third and Metal3 to
-# half left the scan-stitched design overflowing after 68 congestion rounds, while at
-# 0.3 it routed without overflow in under five minutes.
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+source flow/routing_layers.tcl
 
 # Metal4 over the macros
 # A macro's Metal4 holds its upright supply pins and obstructions, and the gaps between

@@ -76,3 +76,10 @@ max = 7
 [[goal]]
 figure = "bench_max_read_rate"
 min = 4
+
+# Outline, fixed at RTL freeze: a 4:1 strip at 52% utilization,
+# die 4295.04 x 1088.64 um (core 4274.88 x 1065.96 um)
+[[goal]]
+figure = "die_area_um2"
+min = 4675700
+max = 4675800

@@ -335,6 +335,8 @@ Delay lines
 
 The delay lines of spans 128 and 64 are SRAM macros, the others flip-flops. A macro word holds two consecutive complex samples (56 of 64 bits), so a line reads one word and writes one word in alternate cycles. The span-128 line fills a 64x64 macro and the span-64 line half of one. The loop length, macro and registers together, is exactly the stage's span.
 
+The two samples of a word alternate bit by bit: bit 2i holds bit i of the earlier sample and bit 2i+1 bit i of the later one. The read select between them and each write pair then lie on neighbouring macro pins, so the butterfly's feedback loop stays short beside the pins. With the samples in the two halves of the word, every select and every pair spanned half the macro (about 390 um), and that loop was the block's worst path. The registers of each SRAM line have a clock gate of their own, enabled like the stage's, so that their tree stays in the channel beside the macro. Four registers toggle with the position parity, one for each quarter of the word, and drive the read selects in place of the position counter.
+
 Write packer
 ------------
 
@@ -401,7 +403,7 @@ The seven edges of a read are fixed by the store pipeline above and do not depen
 Outline
 ~~~~~~~
 
-Utilization is the standard-cell area of the synthesized, scan-replaced netlist plus the macro area, over the core area, measured at the floorplan. The core is sized for 52% as a 4:1 strip. The flow prints the figures at the floorplan, and the outline is fixed at RTL freeze. The clock tree and repair then add 15 to 20% to the cells, and the final utilization is reported but not bound.
+Utilization is the standard-cell area of the synthesized, scan-replaced netlist plus the macro area, over the core area, measured at the floorplan. The core was sized for 52% as a 4:1 strip, and the outline fixed at RTL freeze is a die of 4295.04 x 1088.64 um with a core of 4274.88 x 1065.96 um. Later netlists keep it, and the flow prints their utilization at the floorplan. The clock tree and repair then add 15 to 20% to the cells, and the final utilization is reported but not bound.
 
 Model checking
 --------------
@@ -444,7 +446,7 @@ Flip-flops become scan flip-flops at the floorplan, and ``flow/scan.tcl`` stitch
 Clock trees
 ~~~~~~~~~~~
 
-``clk_core`` enters on the west edge. A trunk of ``sg13g2_buf_8`` cells about every 500 um runs along the strip's axis to its centre and splits there, in three levels of equal halves, into a tap at the centre of each eighth of the strip. The trunk is routed with double width and spacing. The tree builder makes the leaf trees below the taps. An eighth that holds macros or clock gates also gets an early root beside its tap, which drives them a leaf tree ahead of the registers, so that every macro's clock arrives about 0.5 ns before the registers around it. Groups of registers that would arrive early are held back with delay cells to a common arrival, so that the port registers stay near the mean. ``clk_acq`` has a small tree of its own in the south-west corner. ``scripts/clock_report.tcl`` reports skew and insertion delay of each clock and each macro's lead over its registers, since sign-off's figures count registers only.
+``clk_core`` enters on the west edge. A trunk of ``sg13g2_buf_8`` cells about every 500 um runs along the strip's axis to its centre and splits there, in three levels of equal halves, into a tap at the centre of each eighth of the strip. The trunk is routed with double width and spacing. The tree builder makes the leaf trees below the taps. An eighth that holds macros or clock gates also gets an early root beside its tap, which drives them a leaf tree ahead of the registers, so that every macro's clock arrives about 0.5 ns before the registers around it. A clock gate whose registers lie in groups more than 200 um apart is cloned before the tree is built, one gate beside each group. Every tap and every clock gate then roots a group of registers, and each group is held back with delay cells at its root to the mean arrival of the latest group. Only the spread inside each group remains, and the port registers lie near the mean. ``clk_acq`` has a small tree of its own in the south-west corner. ``scripts/clock_report.tcl`` reports skew and insertion delay of each clock, the arrivals of each register group (each tap, each clock gate, the SRAM lines' registers and the port registers) and each macro's lead over its registers, since sign-off's figures count registers only.
 
 Memories
 --------

@@ -22,22 +22,71 @@ set axis_y [expr {double([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
 # registers that it clocks. One write-packer gate sat 1.5 mm from them and delayed their
 # clock by 1.4 ns. Each gate moves to the mean position of its registers before the
 # tree is built, and the enable wire takes the distance instead.
+# A gate whose registers lie in groups more than 200 um apart is first cloned, one gate
+# for each group. The write packer's chain gate clocks registers beside the store hub
+# and at the east end, 800 um apart, and from a gate between them its tree arrived
+# 0.55 ns after the mean of clk_core.
+proc register_groups {points} {
+  foreach axis {0 1} {
+    set sorted [lsort -real -index $axis $points]
+    set widest 0.0
+    set cut 0
+    for {set index 1} {$index < [llength $sorted]} {incr index} {
+      set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut $index
+      }
+    }
+    if {$widest > 200.0} {
+      return [concat [register_groups [lrange $sorted 0 [expr {$cut - 1}]]] \
+        [register_groups [lrange $sorted $cut end]]]
+    }
+  }
+  return [list $points]
+}
+
+set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+set cloned 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
-  set sum_x 0.0
-  set sum_y 0.0
-  set count 0
+  if {[$inst getMaster] ne $gate_master} continue
+  set points {}
   foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
     if {[$iterm getIoType] ne "INPUT"} continue
     lassign [[$iterm getInst] getLocation] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    incr count
+    lappend points [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $iterm]
   }
-  if {!$count} continue
-  place_inst -name [$inst getName] -status PLACED \
-    -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+  if {![llength $points]} continue
+  set index 0
+  foreach group [register_groups $points] {
+    set gate $inst
+    if {$index} {
+      set gate [odb::dbInst_create $block $gate_master [$inst getName]_clone_$index]
+      set net [odb::dbNet_create $block [[[$inst findITerm GCLK] getNet] getName]_clone_$index]
+      $net setSigType CLOCK
+      foreach pin {CLK GATE SCE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      [$gate findITerm GCLK] connect $net
+      foreach point $group {
+        set iterm [lindex $point 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr cloned
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $group {
+      set sum_x [expr {$sum_x + [lindex $point 0]}]
+      set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    place_inst -name [$gate getName] -status PLACED \
+      -location [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    incr index
+  }
 }
+puts "cts: $cloned clock gates cloned for distant register groups"
 
 # Clock cells
 # A clock cell at a point, driven by one net and driving a new net of the given name.
@@ -248,10 +297,10 @@ report_timing_line "tree built"
 
 # Register groups
 # Every tap and every clock gate of clk_core roots a group of registers, and the groups
-# differ in depth with their size and spread. Each group is held back to one common
-# arrival. That arrival is the earliest at which the mean of all registers, once the
-# earlier groups are held back to it, lies within 0.1 ns of it, so that the port
-# registers stay near the mean. A group that is later still is left as it is.
+# differ in depth with their size and spread. Each group is held back to the mean
+# arrival of the latest group, so that only the spread inside each group remains. With
+# the groups held back only to near the mean of all registers, the late ones stayed up
+# to 0.55 ns behind it, and clk_core spread 0.98 ns at the slow corner.
 set groups {}
 foreach net $tap_nets {
   lappend groups [list [[$block findInst ${net}_buffer] findITerm A] [registers_below [$block findNet $net]]]
@@ -268,22 +317,10 @@ set groups [lmap group $groups {
   list $pin $members [mean_arrival $members]
 }]
 
-proc mean_when_held {target} {
-  global groups
-  set total 0.0
-  set count 0
-  foreach group $groups {
-    lassign $group pin members mean
-    set total [expr {$total + [llength $members] * max($target, $mean)}]
-    incr count [llength $members]
-  }
-  return [expr {$total / $count}]
-}
-
-set register_arrival [mean_when_held 0.0]
-while {[mean_when_held $register_arrival] - $register_arrival > 0.1} {
-  set register_arrival [expr {$register_arrival + 0.01}]
-}
+set group_means [lmap group $groups {lindex $group 2}]
+set register_arrival [tcl::mathfunc::max {*}$group_means]
+puts [format "cts: group means from %.3f to %.3f ns (slow) before padding" \
+  [tcl::mathfunc::min {*}$group_means] $register_arrival]
 set registers {}
 foreach group $groups {
   lassign $group pin members mean

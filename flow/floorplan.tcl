@@ -37,14 +37,12 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The core is a strip four times as wide as it is tall, sized so that standard cells
-# and macros fill 52% of it. Height is rounded to whole rows, width to whole sites.
+# The outline was fixed at RTL freeze, with a core four times as wide as it is tall in
+# which the standard cells and macros of that netlist filled 52.0%. Later netlists keep
+# the outline, and the utilization that they reach in it is reported below.
 set utilization 0.52
-set row_height 3.78
-set site_width 0.48
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / 4.0) / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+set core_width 4274.88
+set core_height 1065.96
 
 # The margin holds only the pins, since the block has no ring. It is a whole number of
 # sites across and of rows up.

@@ -68,9 +68,9 @@ module fft_butterfly_stage #(
       .START (START)
     ) u_delay (
       .clk          (clk),
-      .chain_clock  (chain_clock),
       .rst_n        (rst_n),
       .chain_enable (chain_enable),
+      .scan_en      (scan_en),
       .position     (position),
       .delay_in     (delay_in),
       .delay_out    (delay_out)

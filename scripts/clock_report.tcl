@@ -78,6 +78,72 @@ foreach key [lsort [dict keys $times]] {
     $low [mean $values] $high [expr {$high - $low}]]
 }
 
+# Register groups
+# Each register belongs to the root that its clock passes last: a tap's leaf tree, a clock
+# gate, or clk_acq. Buffers, inverters and padding cells between are traced through.
+proc clock_root {net} {
+  global root_of
+  set name [$net getName]
+  if {[dict exists $root_of $name]} {
+    return [dict get $root_of $name]
+  }
+  set root ""
+  if {[regexp {^clk_core_tap_\d+$} $name] || $name in {clk_acq clk_core}} {
+    set root $name
+  } else {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "OUTPUT"} continue
+      set driver [$iterm getInst]
+      set master [[$driver getMaster] getName]
+      if {$master eq "sg13g2_slgcp_1"} {
+        set root [$driver getName]
+      } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+        set input [[$driver findITerm A] getNet]
+        if {$input ne "NULL"} {
+          set root [clock_root $input]
+        }
+      }
+    }
+  }
+  if {$root eq ""} {
+    puts "clock report: no clock root found above net $name"
+    exit 1
+  }
+  dict set root_of $name $root
+  return $root
+}
+
+set root_of {}
+set group_times {}
+foreach pin $registers {
+  set iterm [sta::sta_to_db_pin $pin]
+  set root [clock_root [$iterm getNet]]
+  set name [get_full_name [$pin instance]]
+  set groups [list $root]
+  if {[string match *.g_sram.u_delay.* $name]} {
+    lappend groups "delay-line registers"
+  }
+  foreach group $groups {
+    dict for {key time} [arrivals $pin] {
+      dict lappend group_times [list {*}$key $group] $time
+    }
+  }
+}
+
+# Slow corner, latest group first, with each group's place against the clock's mean
+puts ""
+puts [format "%-10s %-6s %-56s %9s %9s %9s %9s %9s" clock corner group registers min_ns mean_ns max_ns mean_offset]
+set rows {}
+dict for {key values} $group_times {
+  lassign $key clock corner group
+  set clock_mean [mean [dict get $times [list $clock $corner]]]
+  lappend rows [list $clock $corner $group [llength $values] [tcl::mathfunc::min {*}$values] \
+    [mean $values] [tcl::mathfunc::max {*}$values] [expr {[mean $values] - $clock_mean}]]
+}
+foreach row [lsort -real -decreasing -index 6 $rows] {
+  puts [format "%-10s %-6s %-56s %9d %9.3f %9.3f %9.3f %9.3f" {*}$row]
+}
+
 # Port registers
 # The registers where a path from an input port ends or a path to an output port
 # starts, as their largest distance from their clock's mean
@@ -97,14 +163,16 @@ foreach pin $ends {
   }
 }
 puts ""
-puts [format "%-10s %-6s %14s %16s" clock corner port_registers farthest_ns]
+puts [format "%-10s %-6s %14s %9s %9s %9s %12s" clock corner port_registers min_ns mean_ns max_ns farthest_ns]
 foreach key [lsort [dict keys $port_times]] {
   set clock_mean [mean [dict get $times $key]]
   set farthest 0.0
-  dict for {name time} [dict get $port_times $key] {
+  set values [dict values [dict get $port_times $key]]
+  foreach time $values {
     set farthest [expr {max($farthest, abs($time - $clock_mean))}]
   }
-  puts [format "%-10s %-6s %14d %16.3f" {*}$key [dict size [dict get $port_times $key]] $farthest]
+  puts [format "%-10s %-6s %14d %9.3f %9.3f %9.3f %12.3f" {*}$key [llength $values] \
+    [tcl::mathfunc::min {*}$values] [mean $values] [tcl::mathfunc::max {*}$values] $farthest]
 }
 
 # Macros against their registers
@@ -135,8 +203,15 @@ foreach entry [lsort -dictionary -index 0 $by_name] {
   set macro_times [arrivals $pin]
   foreach corner {slow fast} {
     set macro_time [dict get $macro_times [list clk_core $corner]]
-    set register_time [mean [lmap register $near {dict get [arrivals $register] [list clk_core $corner]}]]
+    set near_times {}
+    foreach register $near {
+      set register_times [arrivals $register]
+      if {[dict exists $register_times [list clk_core $corner]]} {
+        lappend near_times [dict get $register_times [list clk_core $corner]]
+      }
+    }
+    set register_time [mean $near_times]
     puts [format "%-44s %-6s %9.3f %9d %12.3f %9.3f" [$inst getName] $corner $macro_time \
-      [llength $near] $register_time [expr {$register_time - $macro_time}]]
+      [llength $near_times] $register_time [expr {$register_time - $macro_time}]]
   }
 }

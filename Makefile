@@ -41,10 +41,10 @@ $(eval $(call stamp,cts,$(THREADS),flow/common.tcl flow/cts.tcl constraints/func
 $(eval $(call stamp,route,$(THREADS),flow/common.tcl flow/routing_layers.tcl flow/route.tcl constraints/func.sdc $(BUILD)/cts.odb))
 $(eval $(call stamp,eco,$(THREADS),flow/common.tcl flow/routing_layers.tcl flow/extract.tcl flow/eco.tcl flow/eco_reroute.tcl scripts/spef_opens.py constraints/func.sdc $(BUILD)/final.odb))
 $(eval $(call stamp,gds,,scripts/stream_gds.py $(BUILD)/eco.odb))
-$(eval $(call stamp,views,$(THREADS),flow/common.tcl flow/views.tcl constraints/func.sdc $(BUILD)/eco.odb))
+$(eval $(call stamp,views,$(THREADS),flow/common.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc flow/withdrawn_memories.txt $(KIT)/memories.txt $(BUILD)/eco.odb))
 
 # Stages
-.PHONY: all kit memcheck synth floorplan pdn place cts route eco gds views power-sources picture check-floorplan ci-flow clean FORCE
+.PHONY: all kit memcheck synth floorplan pdn place cts route eco gds views check-views test-views power-sources picture check-floorplan ci-flow clean FORCE
 
 all: place
 
@@ -110,14 +110,68 @@ $(BUILD)/views/pulse_compressor.gds: $(BUILD)/stamps/gds
 	test -s $@
 
 # Hand-off views
-# The abstract, netlist and constraints come from one session, and each corner's
-# timing model and parasitics from a session of its own.
+# Each corner's parasitics and timing model come from a session of its own, then each
+# mode's constraints from one that reads all three corners' parasitics, and last the
+# abstract, netlist, pin order and memory list. The constraints of both modes replace
+# the single file of earlier builds, which is removed.
 views: $(BUILD)/views/pulse_compressor.lef
 $(BUILD)/views/pulse_compressor.lef: $(BUILD)/stamps/views
-	$(STAGE_ENV) $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views.log
+	rm -f $(BUILD)/views/pulse_compressor.sdc
 	for corner in slow typ fast; do \
 	  CORNER=$$corner $(STAGE_ENV) $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_$$corner.log; \
 	done
+	for mode in func shift; do \
+	  MODE=$$mode $(STAGE_ENV) $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_$$mode.log; \
+	done
+	$(STAGE_ENV) $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views.log
+
+# The views against each other, and each corner's timing model against the block's own
+# timing of the same ports
+check-views:
+	python3 scripts/check_views.py --build $(BUILD) --kit $(KIT) 2>&1 | tee $(BUILD)/logs/check_views.log
+
+# The views check fails on each bad input of tests/cases, and passes the stub block they
+# are derived from. The list with a withdrawn shape is made here from the withdrawn list,
+# since no committed file may name that shape, and each stub model gets a views folder
+# of its own, with the names that the check looks for.
+VIEWS_STUB := --lef tests/cases/views_stub.lef --netlist tests/cases/views_stub.v \
+  --pins tests/cases/views_stub_pins.csv --def tests/cases/views_stub.def \
+  --memories tests/cases/views_stub_memories.txt \
+  --kit-memories tests/cases/views_stub_kit_memories.txt --only lef,pins,memories
+VIEWS_STUB_TIMING := --netlist tests/cases/views_stub.v --sdc tests/cases/views_stub.sdc \
+  --kit $(KIT) --only liberty --corners slow
+test-views: $(KIT)/memories.txt
+	work=$$(mktemp -d); \
+	{ cat tests/cases/views_stub_memories.txt; sed 's/$$/,withdrawn,0/' flow/withdrawn_memories.txt; } \
+	  >$$work/memories_left_out.txt; \
+	{ cat tests/cases/views_stub_memories.txt; sed 's/$$/,no,0/' flow/withdrawn_memories.txt; } \
+	  >$$work/memories_withdrawn.txt; \
+	python3 scripts/check_views.py $(VIEWS_STUB) --memories $$work/memories_left_out.txt; \
+	for model in views_stub_model views_stub_model_shifted; do \
+	  mkdir $$work/$$model; \
+	  cp tests/cases/$$model.lib $$work/$$model/views_stub_slow_1p08V_125C.lib; \
+	  cp tests/cases/views_stub.spef $$work/$$model/views_stub_slow_1p08V_125C.spef; \
+	done; \
+	python3 scripts/check_views.py $(VIEWS_STUB_TIMING) --views $$work/views_stub_model \
+	  --work $$work/sessions; \
+	expect_failure() { \
+	  item=$$1; shift; status=0; \
+	  python3 scripts/check_views.py $(VIEWS_STUB) "$$@" >$$work/output || status=$$?; \
+	  grep "^FAIL $$item:" $$work/output || { cat $$work/output; echo "test-views: no FAIL of $$item"; exit 1; }; \
+	  test $$status = 1 || { echo "test-views: exit status $$status"; exit 1; }; \
+	}; \
+	expect_failure "lef size" --lef tests/cases/views_size.lef; \
+	expect_failure "lef TopMetal2" --lef tests/cases/views_topmetal2.lef; \
+	expect_failure "lef ports" --lef tests/cases/views_missing_pin.lef; \
+	expect_failure "lef pin placement" --lef tests/cases/views_pin_layer.lef; \
+	expect_failure "lef obstructions" --lef tests/cases/views_obstruction.lef; \
+	expect_failure "pin order file" --pins tests/cases/views_pins_order.csv; \
+	expect_failure "memory list shapes" --memories tests/cases/views_memories_unlisted.txt; \
+	expect_failure "memory list withdrawn shapes" --memories $$work/memories_withdrawn.txt; \
+	expect_failure "lef" --lef tests/cases/views_polygon.lef; \
+	expect_failure "liberty slow setup" $(VIEWS_STUB_TIMING) --views $$work/views_stub_model_shifted \
+	  --work $$work/sessions; \
+	rm -r $$work
 
 # Power feed points for sign-off, generated from the grid and committed
 power-sources: $(BUILD)/pdn.odb
@@ -165,16 +219,22 @@ early: $(BUILD)/place.odb
 # A clean build to GDS and views, then the command and the project's own checks on the
 # final database. Every check runs, and a missing one fails.
 OWN_CHECKS := scripts/scan_shift_sim.sh scripts/x_check.sh scripts/check_memory_set.sh \
-  scripts/clock_report.tcl scripts/check_floorplan.tcl
+  scripts/clock_report.tcl scripts/check_floorplan.tcl scripts/check_views.py
 
 # signoff-checks does the same on the build as it stands, which make brings up to date
 # stage by stage; the record of the run goes to runs/signoff.csv.
 SIGNOFF_CORES ?= $(THREADS)
+SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-checks
+.PHONY: signoff signoff-checks release
 signoff:
 	$(MAKE) clean
 	$(MAKE) signoff-checks
+
+# Release: the same from a clean build, with sign-off's release bars
+release:
+	$(MAKE) clean
+	$(MAKE) signoff-checks SIGNOFF_FLAGS=--release
 
 signoff-checks:
 	$(MAKE) gds views
@@ -182,7 +242,7 @@ signoff-checks:
 	  test -f $$check || { echo "signoff: $$check is missing"; exit 1; }; \
 	done
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record $(SIGNOFF_FLAGS) || status=1; \
 	BUILD=$(BUILD) scripts/scan_shift_sim.sh $(BUILD)/eco.odb || status=1; \
 	scripts/x_check.sh || status=1; \
 	scripts/check_memory_set.sh || status=1; \
@@ -190,6 +250,7 @@ signoff-checks:
 	  2>&1 | tee $(BUILD)/logs/clock_report.log || status=1; \
 	CHECK_ODB=$(BUILD)/eco.odb $(STAGE_ENV) $(OPENROAD) scripts/check_floorplan.tcl \
 	  2>&1 | tee $(BUILD)/logs/check_floorplan_final.log || status=1; \
+	$(MAKE) check-views || status=1; \
 	exit $$status
 
 # The open-net check of the ECO passes a whole net and fails an open one
@@ -200,6 +261,7 @@ test-opens:
 # The whole continuous-integration run, as the README gives it
 ci:
 	$(MAKE) test-opens
+	$(MAKE) test-views
 	$(MAKE) check-model
 	$(MAKE) bench
 	$(MAKE) ci-flow

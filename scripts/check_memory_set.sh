@@ -40,9 +40,16 @@ for folder in build/kit build/pulse_compressor; do
 done
 
 found=0
+# The hand-off memory list names each withdrawn shape once, in a row that marks it as
+# left out, and nowhere else.
 for file in "${sources[@]}" "${built[@]}"; do
   [ -f "$file" ] || continue
-  if grep -a -i -q -F "${patterns[@]}" "$file"; then
+  lines=$file
+  if [[ "$file" == */views/memories.txt ]]; then
+    lines=$(mktemp)
+    grep -a -v -E '^[A-Za-z0-9_]+,withdrawn,0$' "$file" >"$lines" || [ $? -eq 1 ]
+  fi
+  if grep -a -i -q -F "${patterns[@]}" "$lines"; then
     echo "memory set: $file references a withdrawn shape" >&2
     found=1
   fi

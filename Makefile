@@ -225,16 +225,19 @@ OWN_CHECKS := scripts/scan_shift_sim.sh scripts/x_check.sh scripts/check_memory_
 # stage by stage; the record of the run goes to runs/signoff.csv.
 SIGNOFF_CORES ?= $(THREADS)
 SIGNOFF_FLAGS ?=
+SIGNOFF_RECORD ?= --record
 
 .PHONY: signoff signoff-checks release
 signoff:
 	$(MAKE) clean
 	$(MAKE) signoff-checks
 
-# Release: the same from a clean build, with sign-off's release bars
+# Release: the same from a clean build, with sign-off's release bars. A release run
+# compares its figures with the committed runs/signoff.csv and may not write it, so the
+# record comes from an earlier make signoff on the same commit's design.
 release:
 	$(MAKE) clean
-	$(MAKE) signoff-checks SIGNOFF_FLAGS=--release
+	$(MAKE) signoff-checks SIGNOFF_FLAGS=--release SIGNOFF_RECORD=
 
 signoff-checks:
 	$(MAKE) gds views
@@ -242,7 +245,7 @@ signoff-checks:
 	  test -f $$check || { echo "signoff: $$check is missing"; exit 1; }; \
 	done
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) || status=1; \
 	BUILD=$(BUILD) scripts/scan_shift_sim.sh $(BUILD)/eco.odb || status=1; \
 	scripts/x_check.sh || status=1; \
 	scripts/check_memory_set.sh || status=1; \

@@ -123,6 +123,30 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "eco: $repeated clock buffers added halfway to far sinks"
 
+# Macro outputs over their capacitance limit
+# The placer can leave a read register far from its macro pin. The chirp memory's
+# A_DOUT[11] drove 240 um of wire to its register, 70 fF at the slow corner against the
+# pin's 64, and repair_design below left it, since it judges the wire on its own
+# estimate. Each macro output over its limit on the extracted parasitics gets a buffer
+# at its pin, which drives the old loads.
+with_output_to_variable capacitance_report {report_check_types -max_capacitance -violators}
+set buffered 0
+foreach line [split $capacitance_report "\n"] {
+  if {![string match "*VIOLATED*" $line]} continue
+  set pin_name [lindex $line 0]
+  set separator [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$separator - 1}]]]
+  if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+  set source [$inst findITerm [string range $pin_name [expr {$separator + 1}] end]]
+  set net [$source getNet]
+  set loads [lsearch -all -inline -not -exact [$net getITerms] $source]
+  set box [$source getBBox]
+  insert_driver $net sg13g2_buf_4 macro_output_$buffered $loads \
+    [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  incr buffered
+}
+puts "eco: $buffered macro outputs buffered for capacitance"
+
 # Repair
 # Slew, capacitance and fanout first, then setup, then hold at both corners. A new or
 # rerouted net has no extracted parasitics here, and a first ECO lost 0.4 ns on the

@@ -125,3 +125,21 @@ Each run is named by its date and what it tried. Figures are at the slow corner 
      - 0
      - pass (main, front-end and well tables)
      - 1,190,929
+   * - `2026-12-21 delay-line loop and clock groups <2026-12-21-delay-line-loop-and-clock-groups.rst>`_, ``x1``
+     - d7f256b, core sized from the netlist
+     - global route
+     - -0.330 before repair, +0.066 after
+     - not read
+     - met after repair
+     - 0
+     - not routed
+     - not read
+   * - `2026-12-21 delay-line loop and clock groups <2026-12-21-delay-line-loop-and-clock-groups.rst>`_, ``x2``
+     - d7f256b
+     - global route
+     - -0.105 before repair, +0.265 after
+     - -0.181 before repair
+     - met after repair
+     - 0
+     - not routed
+     - not read

@@ -8,7 +8,7 @@ The tables below carry the figures of one run each, named in the table's title.
 Outline and pins
 ----------------
 
-.. table:: Outline, sign-off run of commit 1894ff5 (runs/2026-12-21-final-signoff-3.rst)
+.. table:: Outline, clean sign-off run of commit 0a05618 (runs/2026-12-21-clean-signoff.rst)
 
    ===========  ==============================================================================
    Item         Value
@@ -22,7 +22,7 @@ Outline and pins
 
 Each edge's ports are spread evenly over a stretch of the edge, in the order below, west to east on the north and south edges and south to north on the west edge. A bus runs lowest bit first. The pins alternate between the edge's two layers in that order, so neighbouring bits sit on different layers. Positions are pin centres along the edge, measured from the south-west corner. Every pin is 0.2 um wide and reaches 1 um into the block.
 
-.. table:: Pin order, from the LEF of the sign-off run of commit 1894ff5 (runs/2026-12-21-final-signoff-3.rst)
+.. table:: Pin order, from the LEF of the clean sign-off run of commit 0a05618 (runs/2026-12-21-clean-signoff.rst)
 
    =====  ===============================================================  ==========  ==================
    Edge   Ports in order                                                   Layers      Position (um)
@@ -55,21 +55,21 @@ Clocks
 
 The block is timed with propagated clocks, and the timing models are written from the functional constraints with the clocks propagated through the block's trees. So each clock-to-output, setup and hold arc of a Liberty view includes the insertion delay. The port budgets in Interface (section Ports) count from the mean clock arrival at the block's registers. The constraints set each budget against the clock pin of the register that lies nearest that mean at each corner. The chip should therefore treat each clock pin as a sink with the mean arrival below as its latency, and bring the clock to the pixel engine's and the capture memory's port registers in step with it.
 
-.. table:: Clock arrival at the registers in ns, sign-off run of commit 1894ff5 (runs/2026-12-21-final-signoff-3.rst)
+.. table:: Clock arrival at the registers in ns, clean sign-off run of commit 0a05618 (runs/2026-12-21-clean-signoff.rst)
 
    ============  ======  ==============  ============  =============  ===============
    Clock         Corner  Clock report,   Clock report  Sign-off mean  Port registers,
                          range           mean                         largest offset
    ============  ======  ==============  ============  =============  ===============
-   ``clk_core``  slow    2.944 to 3.924  3.213         3.155          0.238
-   ``clk_core``  typ     not reported    not reported  1.951          0.148
-   ``clk_core``  fast    1.261 to 1.688  1.371         1.290          0.098
-   ``clk_acq``   slow    1.094 to 1.261  1.228         1.204          0.129
-   ``clk_acq``   typ     not reported    not reported  0.747          0.079
-   ``clk_acq``   fast    0.469 to 0.539  0.521         0.493          0.051
+   ``clk_core``  slow    3.278 to 3.652  3.520         3.448          0.151
+   ``clk_core``  typ     not reported    not reported  2.132          0.089
+   ``clk_core``  fast    1.405 to 1.560  1.498         1.411          0.051
+   ``clk_acq``   slow    1.068 to 1.274  1.238         1.215          0.149
+   ``clk_acq``   typ     not reported    not reported  0.753          0.092
+   ``clk_acq``   fast    0.456 to 0.540  0.524         0.495          0.059
    ============  ======  ==============  ============  =============  ===============
 
-``scripts/clock_report.tcl`` reports the slow and fast corners only, with the latest (late-derated) arrival on the kit's nominal parasitics, over 8,361 ``clk_core`` and 1,197 ``clk_acq`` registers. Sign-off's mean is the midpoint of early and late arrival on each corner's parasitics, and it is the mean that the port budgets count from. Both leave clock gates and macros out. The last column is sign-off's largest distance of a port register (153 on ``clk_core``, 54 on ``clk_acq``) from that mean.
+``scripts/clock_report.tcl`` reports the slow and fast corners only, with the latest (late-derated) arrival on the kit's nominal parasitics, over 8,377 ``clk_core`` and 1,197 ``clk_acq`` registers. Sign-off's mean is the midpoint of early and late arrival on each corner's parasitics, and it is the mean that the port budgets count from. Both leave clock gates and macros out. The last column is sign-off's largest distance of a port register (153 on ``clk_core``, 54 on ``clk_acq``) from that mean.
 
 Resets
 ------
@@ -103,29 +103,29 @@ Scan
 
 Scan is full, in eight chains stitched in placement order. Seven are on ``clk_core`` and one on ``clk_acq``, so no chain crosses a domain. All chains start and end at the west edge, and each ``scan_out`` is driven by a buffer beside the chain's last flip-flop. In ``shift`` mode the tester holds ``scan_en`` and ``test_mode`` at 1 and drives both clocks at 25 MHz. ``scan_en`` is also the test enable of every clock gate, and ``test_mode`` takes each local reset straight from its pin, so the tester holds both reset pins high while it shifts. In functional mode the chip holds ``scan_en`` and ``test_mode`` at 0. Sign-off times the modes ``func`` and ``shift``. A capture cycle, with ``test_mode`` at 1 and ``scan_en`` at 0, is not timed as a separate mode.
 
-.. table:: Scan chains, sign-off run of commit 1894ff5 (runs/2026-12-21-final-signoff-3.rst)
+.. table:: Scan chains, clean sign-off run of commit 0a05618 (runs/2026-12-21-clean-signoff.rst)
 
    =====  ===============  ================  ============  ==========
    Chain  Input            Output            Clock         Flip-flops
    =====  ===============  ================  ============  ==========
-   0      ``scan_in[0]``   ``scan_out[0]``   ``clk_core``  1,194
-   1      ``scan_in[1]``   ``scan_out[1]``   ``clk_core``  1,195
-   2      ``scan_in[2]``   ``scan_out[2]``   ``clk_core``  1,194
-   3      ``scan_in[3]``   ``scan_out[3]``   ``clk_core``  1,195
-   4      ``scan_in[4]``   ``scan_out[4]``   ``clk_core``  1,194
-   5      ``scan_in[5]``   ``scan_out[5]``   ``clk_core``  1,195
-   6      ``scan_in[6]``   ``scan_out[6]``   ``clk_core``  1,194
+   0      ``scan_in[0]``   ``scan_out[0]``   ``clk_core``  1,197
+   1      ``scan_in[1]``   ``scan_out[1]``   ``clk_core``  1,196
+   2      ``scan_in[2]``   ``scan_out[2]``   ``clk_core``  1,197
+   3      ``scan_in[3]``   ``scan_out[3]``   ``clk_core``  1,197
+   4      ``scan_in[4]``   ``scan_out[4]``   ``clk_core``  1,197
+   5      ``scan_in[5]``   ``scan_out[5]``   ``clk_core``  1,196
+   6      ``scan_in[6]``   ``scan_out[6]``   ``clk_core``  1,197
    7      ``scan_in[7]``   ``scan_out[7]``   ``clk_acq``   1,197
    =====  ===============  ================  ============  ==========
 
-The chain order is the build's ``scan_chains.txt``. The project's shift simulation pushed a pattern through all eight chains (9,558 flip-flops) of that run's final database without a mismatch.
+The chain order is the build's ``scan_chains.txt``. The project's shift simulation pushed a pattern through all eight chains (9,574 flip-flops) of that run's final database without a mismatch.
 
 Power
 -----
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. The macros' array supply ``VDDARRAY!`` is joined to ``VDD`` inside the block, so the chip brings no separate array supply. The block has no ring. Its supply pins are TopMetal1 straps that run north to south over the whole height, macros included, alternating ``VSS`` and ``VDD`` every 37.8 um. Inside, they reach the Metal1 rails of the rows, and over each macro they reach Metal5 straps that feed its pins.
 
-.. table:: TopMetal1 supply straps, from the LEF of the sign-off run of commit 1894ff5 (runs/2026-12-21-final-signoff-3.rst)
+.. table:: TopMetal1 supply straps, from the LEF of the clean sign-off run of commit 0a05618 (runs/2026-12-21-clean-signoff.rst)
 
    =======  ======  =============================  =====  ==================
    Net      Straps  Centres, x (um)                Width  Extent, y (um)
@@ -137,16 +137,16 @@ The block has one supply, ``VDD``, and one ground, ``VSS``. The macros' array su
 
 The chip's grid meets the straps from TopMetal2, which the block leaves empty. Sign-off's IR analysis assumes east-west TopMetal2 straps in ``VDD`` and ``VSS`` pairs at a pitch of 150 um, at the heights below, and feeds the block's grid at each crossing with a strap of the same net (``make power-sources`` writes these feed points from the power grid). A chip grid at other heights or at a wider pitch changes the block's drop, which must then be analysed again.
 
-.. table:: TopMetal2 crossings and static IR drop, sign-off run of commit 1894ff5 (runs/2026-12-21-final-signoff-3.rst)
+.. table:: TopMetal2 crossings and static IR drop, clean sign-off run of commit 0a05618 (runs/2026-12-21-clean-signoff.rst)
 
    =======  ======================================  ===========  =================  ======================
    Net      TopMetal2 strap centres, y (um)         Feed points  Block's drop       Left of the 3%
    =======  ======================================  ===========  =================  ======================
-   ``VDD``  70, 220, 370, 520, 670, 820, 970        393          1.26 mV (0.105%)   2.895% (34.74 mV)
-   ``VSS``  80, 230, 380, 530, 680, 830, 980        399          1.18 mV (0.098%)   2.902% (34.82 mV)
+   ``VDD``  70, 220, 370, 520, 670, 820, 970        393          1.00 mV (0.083%)   2.917% (35.00 mV)
+   ``VSS``  80, 230, 380, 530, 680, 830, 980        399          0.98 mV (0.082%)   2.918% (35.02 mV)
    =======  ======================================  ===========  =================  ======================
 
-The drop is static, at 1.2 V with ideal supplies at the feed points and the power of the workload bench at typical, 131.2 mW. The last column is what remains of the specification's 3% a rail for the chip's grid up to the crossings.
+The drop is static, at 1.2 V with ideal supplies at the feed points and the power of the workload bench at typical, 132.4 mW. The last column is what remains of the specification's 3% a rail for the chip's grid up to the crossings.
 
 Layers and keep-outs
 --------------------
@@ -156,7 +156,7 @@ The block uses Metal1 to TopMetal1. Signals are routed on Metal2 to TopMetal1, a
 What the block's sign-off leaves to the chip
 --------------------------------------------
 
-.. table:: Checks at the block, sign-off run of commit 1894ff5 (runs/2026-12-21-final-signoff-3.rst)
+.. table:: Checks at the block, clean sign-off run of commit 0a05618 (runs/2026-12-21-clean-signoff.rst)
 
    ===========================  ==============================================  ==============================
    Check                        At the block                                    Left to the chip
@@ -171,7 +171,7 @@ What the block's sign-off leaves to the chip
    SRAM macros                  black boxes in DRC and LVS: their pins and the  the kit's layouts
                                 spacing to their metal are checked, not their
                                 insides
-   LVS                          247,484 instances, 70,309 nets and 217 ports    the chip's run
+   LVS                          247,678 instances, 70,426 nets and 217 ports    the chip's run
                                 compared, SRAMs as black boxes
    Static IR drop               as in the table above                           the grid up to the crossings
    Current density in the grid  not judged                                      the chip's analysis

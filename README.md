@@ -2,15 +2,19 @@
 
 `pulse_compressor` is one block of a phased-array ultrasonic flaw detector ASIC on IHP SG13G2. It takes the receive traces of a 32-element full-matrix capture from the capture memory, compresses two traces at a time against the stored chirp by fast convolution (a 256-point forward FFT, a multiply by the conjugate chirp spectrum and an inverse FFT), and keeps the compressed traces of two transmits in a four-bank store that the total-focusing pixel engine reads through four lanes. It runs at 105 MHz, with about 55,000 cells and nine SRAM macros placed flat.
 
+This is release 1.0 of the block.
+
 ![Routed layout, cells coloured by unit](runs/layout.png)
 
-The picture is the final database of `runs/2026-12-21-final-signoff-3.rst` (stage scripts of commit 2603a61, built by make from the tree stage's database): link receiver orange, parser and framer yellow, forward FFT light blue, spectrum multiplier pink, inverse FFT green, write packer red, trace store blue, SRAM macros dark grey. Store banks line the north edge and the delay-line and chirp macros the south edge, with each engine's delay-line registers in the channel between its two macros.
+The picture is the final database of the clean sign-off run (`runs/2026-12-21-clean-signoff.rst`, commit 0a05618): link receiver orange, parser and framer yellow, forward FFT light blue, spectrum multiplier pink, inverse FFT green, write packer red, trace store blue, SRAM macros dark grey. The store banks line the north edge and the delay-line and chirp macros the south edge, with each engine's delay-line registers in the channel between its two macros.
 
 ## Status
 
-The whole `signoff run`, every group in both modes at every corner on the final database and GDS, ends `SIGNOFF PASS` (`runs/2026-12-21-final-signoff-3.rst`), and `signoff/pending` is empty. One part of the kit's DRC was not run: its extra rule tables are left out (`decks.extra_rules = false`, which sign-off allows for a design of over 10,000 cells, as a release run does), since one of them had checked 45 of its 179 rules after 2 h 48 min on this die. Setup at the slow corner passes by 8 ps, so the margin is thin. The RTL is frozen: from here on an RTL change needs a reason from a report, a review or a failing test.
+`make signoff`, run once from a clean checkout of commit 0a05618 as one command at 12 threads, ends `SIGNOFF PASS` (`runs/2026-12-21-clean-signoff.rst`), and `signoff/pending` is empty. The project's own checks pass on the same database. The kit's extra DRC tables were not run (`decks.extra_rules = false`, which sign-off allows for a design of over 10,000 cells), and density was not checked.
 
-The figures below come from that run (`runs/signoff.csv`, written by `signoff run ... --record`) on the database that make built with the stage scripts of commit 2603a61, with the sign-off configuration of that commit and an empty pending list, unless the source column says otherwise.
+Release 1.0 is not signed off by a release run. `make release` (a clean build and `signoff run ... --release`) has not been run on this commit: a release run compares its figures with the committed `runs/signoff.csv`, which the clean `make signoff` above wrote, and a clean build with sign-off takes about three hours, more than was left after that run. A first `make release` from a clean checkout of commit 6da56de built the whole flow but stopped at sign-off, because that commit's Makefile asked for `--record` and `--release` together, which sign-off refuses (`runs/2026-12-21-clean-signoff.rst`).
+
+The figures below come from the clean `make signoff` run of commit 0a05618 (`runs/signoff.csv`, written by `signoff run ... --record`), unless the source column says otherwise.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -18,23 +22,26 @@ The figures below come from that run (`runs/signoff.csv`, written by `signoff ru
 | Transmit throughput, `bench_transmit_cycles` | at most 4,100 | 4,096 | sign-off bench |
 | Read latency without conflict, `bench_max_read_latency` | at most 7 | 7 | sign-off bench |
 | Reads per cycle on distinct banks, `bench_max_read_rate` | at least 4 | 4 | sign-off bench |
-| `clk_core` 105 MHz, setup at slow corner, 5% OCV | slack at least 0 | +0.008 ns | sign-off slack |
-| Hold at fast and slow corners | slack at least 0 | +0.038 ns (fast), both modes | sign-off slack |
+| `clk_core` 105 MHz, setup at slow corner, 5% OCV | slack at least 0 | +0.294 ns, on the forward engine's span-64 delay line | sign-off slack |
+| Setup on both engines' delay lines, slow corner | at least 0.050 ns (closure goal) | +0.294 ns to +1.272 ns on the four lines | OpenSTA on sign-off's slow extraction |
+| Hold at fast and slow corners | slack at least 0 | +0.045 ns (fast, `func`), +0.008 ns (fast, `shift`), +0.104 ns (slow) | sign-off slack |
 | `clk_acq` 100 MHz and port budgets | met | met | sign-off slack and clocks |
 | Scan shift 25 MHz | met | met | sign-off slack, mode `shift` |
-| Slew, capacitance, fanout | kit limits | met at every corner | sign-off electrical |
-| Utilization at the floorplan | 52% | 52.00% | `scripts/check_floorplan.tcl`, final database |
-| Outline | 4:1 strip, fixed at RTL freeze | core 4274.88 x 1065.96 um, die 4295.04 x 1088.64 um | floorplan, commit 53f1c41 |
+| `clk_core` register arrival spread, slow | at most 0.4 ns (closure goal) | 0.375 ns (3.278 to 3.652); each macro 0.43 to 0.55 ns ahead of its registers | `scripts/clock_report.tcl` |
+| Slew, capacitance, fanout | kit limits | met at every corner, both modes; largest capacitance 53.43 fF against 64, at `u_spectrum_multiplier.u_chirp.u_macro/A_DOUT[12]` | sign-off electrical |
+| Utilization at the floorplan | 52% | 52.05% | `scripts/check_floorplan.tcl`, final database |
+| Outline | 4:1 strip, fixed at RTL freeze | die 4295.04 x 1088.64 um (4,675,752 um2), core 4274.88 x 1065.96 um | sign-off goals |
 | Routing layers | Metal1 to TopMetal1 | Metal2 to TopMetal1 for signals, nothing on TopMetal2 | sign-off routing |
-| Static IR drop | at most 3% a rail | 0.11% VDD (1.26 mV), 0.10% VSS (1.18 mV) | sign-off ir |
-| DRC and LVS | clean | DRC: the kit's main, front-end and well tables find nothing; extra tables not run. LVS: all 12 items pass, the SRAMs as black boxes | sign-off drc and lvs |
+| Static IR drop | at most 3% a rail | 0.083% VDD (1.00 mV), 0.082% VSS (0.98 mV) | sign-off ir |
+| DRC and LVS | clean | DRC: the kit's main, front-end and well tables (590 rules) find nothing; extra tables not run. LVS: all 12 items pass, the SRAMs as black boxes | sign-off drc and lvs |
 | Antenna | kit rules | met | sign-off antenna |
 | Memory set | no 2048x64 reference | pass | `scripts/check_memory_set.sh` |
-| Scan chains | 8, none crossing a domain | 7 x 1,194 to 1,195 on `clk_core`, 1 x 1,197 on `clk_acq`; shift simulation passes on the final database | `scripts/scan_shift_sim.sh` |
-| Size | about 33,000 cells | 54,961 cells, buffers and ties aside; sign-off size passes against the locked limit | sign-off size |
-| Power | reported | 131.2 mW at typical on the workload bench | sign-off power |
+| Scan chains | 8, none crossing a domain | 7 x 1,196 to 1,197 on `clk_core`, 1 x 1,197 on `clk_acq`; shift simulation passes on the final database | `scripts/scan_shift_sim.sh` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, memory list | all written; the views check passes, models within 4.1 ps of the block's own port timing | `scripts/check_views.py` |
+| Size | about 33,000 cells | 55,082 cells, buffers and ties aside; sign-off size passes against the locked limit | sign-off size |
+| Power | reported | 132.4 mW at typical on the workload bench | sign-off power |
 
-Figures for the outline at RTL freeze: synthesized and scan-replaced standard-cell area 1,062,268 um2, macro area 1,307,230 um2, core 4274.88 x 1065.96 um (4,556,851 um2 at 52.0%), die 4295.04 x 1088.64 um.
+The size is that of the design as built. The kit has no full-adder cell, so the rotators and the spectrum multiplier take far more gates than the estimate allowed, and each engine keeps 1,764 delay-line flip-flops. Nothing was padded or cut. Figures for the outline at RTL freeze: synthesized and scan-replaced standard-cell area 1,062,268 um2, macro area 1,307,230 um2, core 4274.88 x 1065.96 um (4,556,851 um2 at 52.0%), die 4295.04 x 1088.64 um.
 
 ## Layout of the repository
 
@@ -63,4 +70,4 @@ The test command, which continuous integration runs on a clean clone:
 
 It runs the open-net check and the views check on their test cases, checks the model and the generated cases, runs `signoff run signoff/pulse_compressor.toml --only lock,design,bench,coverage,mutants`, runs the flow through placement with the memory-set and floorplan checks, and runs `signoff run --early` on the placed database.
 
-The stages run in order, each from the checkpoint of the one before, in `build/pulse_compressor/`: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco` (one round of timing repair on the routed database's extracted parasitics, an incremental route, and a check of its own extraction for open nets, whose nets are routed again), `gds` and `views` (GDS, LEF abstract, netlist, SDC for the `func` and `shift` modes, pin order, memory list, and Liberty and SPEF for each corner, in `views/`; see Integration notes, section Hand-off views). A stage is redone when the content of its inputs changes. `make signoff` cleans the build, runs every stage to the views, then runs `signoff run signoff/pulse_compressor.toml` and the project's own checks (scan shift simulation, four-state simulation, memory set, clock report, the floorplan check on the final database and the views check). `make release` does the same with sign-off's release bars (`--release`). `make signoff-checks` does the same on the build as it stands, which make first brings up to date stage by stage, and records the run's figures in `runs/signoff.csv`. `make test-opens` shows the open-net check passing a whole net and failing an open one, and `make test-views` the views check passing a stub block and failing on each of its bad inputs. `make check-views` runs the views check on the build as it stands. `make power-sources` writes the sign-off feed points from the power grid. `make model` runs the Murphi models (outside CI). `THREADS` sets the thread count of every stage (12, which leaves three of the machine's 15 cores free; results depend on it, so it is part of each layout stage's stamp), and `TWIDDLE_WIDTH` the twiddle width (10, accepted 10 to 14). `build/` may be a link to a cache folder; nothing under it is committed.
+The stages run in order, each from the checkpoint of the one before, in `build/pulse_compressor/`: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco` (one round of timing repair on the routed database's extracted parasitics, an incremental route, and a check of its own extraction for open nets, whose nets are routed again), `gds` and `views` (GDS, LEF abstract, netlist, SDC for the `func` and `shift` modes, pin order, memory list, and Liberty and SPEF for each corner, in `views/`; see Integration notes, section Hand-off views). A stage is redone when the content of its inputs changes. `make signoff` cleans the build, runs every stage to the views, then runs `signoff run signoff/pulse_compressor.toml` and the project's own checks (scan shift simulation, four-state simulation, memory set, clock report, the floorplan check on the final database and the views check). `make release` does the same with sign-off's release bars (`--release`), and compares the run's figures with the committed `runs/signoff.csv` instead of writing it, so it follows a `make signoff` whose record has been committed. `make signoff-checks` does the same on the build as it stands, which make first brings up to date stage by stage, and records the run's figures in `runs/signoff.csv`. `make test-opens` shows the open-net check passing a whole net and failing an open one, and `make test-views` the views check passing a stub block and failing on each of its bad inputs. `make check-views` runs the views check on the build as it stands. `make power-sources` writes the sign-off feed points from the power grid. `make model` runs the Murphi models (outside CI). `THREADS` sets the thread count of every stage (12, which leaves three of the machine's 15 cores free; results depend on it, so it is part of each layout stage's stamp), and `TWIDDLE_WIDTH` the twiddle width (10, accepted 10 to 14). `build/` may be a link to a cache folder; nothing under it is committed.

@@ -200,7 +200,7 @@ clean:
 # Verification
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-.PHONY: bench model check-model early ci test-opens
+.PHONY: bench model check-model early ci test-opens test-memset
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
@@ -261,9 +261,41 @@ test-opens:
 	python3 scripts/spef_opens.py tests/cases/spef_whole.spef
 	status=0; python3 scripts/spef_opens.py tests/cases/spef_open.spef || status=$$?; test $$status = 1
 
+# The memory-set check passes the hand-off list's left-out row and fails each other
+# reference to a withdrawn shape. The shape is read from the withdrawn list, so that no
+# committed test file names it.
+test-memset:
+	work=$$(mktemp -d); repo=$$PWD; \
+	shape=$$(head -n 1 flow/withdrawn_memories.txt); \
+	test -n "$$shape" || { echo "test-memset: empty withdrawn list"; exit 1; }; \
+	memories=$$work/build/pulse_compressor/views/memories.txt; \
+	reset() { \
+	  rm -rf $$work/flow $$work/build; \
+	  mkdir -p $$work/flow $$(dirname $$memories); \
+	  cp flow/withdrawn_memories.txt flow/kit.sh $$work/flow/; \
+	  { cat tests/cases/views_stub_memories.txt; echo "$$shape,withdrawn,0"; } >$$memories; \
+	}; \
+	expect() { \
+	  case=$$1; want=$$2; status=0; \
+	  (cd $$work && $$repo/scripts/check_memory_set.sh) >$$work/output 2>&1 || status=$$?; \
+	  verdict=PASS; test $$want = 0 || verdict=FAIL; \
+	  grep -q "^memory set: $$verdict" $$work/output && test $$status = $$want || \
+	    { cat $$work/output; echo "test-memset: $$case gave status $$status, expected $$want"; exit 1; }; \
+	  echo "test-memset: $$case, $$verdict as expected"; \
+	}; \
+	reset; expect "left-out row" 0; \
+	reset; sed -i "s/^$$shape,withdrawn,0$$/$$shape,yes,4/" $$memories; expect "shape marked used" 1; \
+	reset; echo "$$shape,withdrawn,0,u_bank_0" >>$$memories; expect "row with an instance" 1; \
+	reset; cp $$memories $$work/build/pulse_compressor/memories.txt; expect "list outside the views" 1; \
+	reset; echo "$$shape u_bank_0 ();" >$$work/build/pulse_compressor/synth.v; expect "netlist" 1; \
+	reset; echo "$$shape" | sed -E 's/^RM_IHPSG13_[0-9]P_([0-9]+x[0-9]+).*/set shape \1/' >$$work/flow/macros.tcl; \
+	  expect "script with the bare shape" 1; \
+	rm -r $$work
+
 # The whole continuous-integration run, as the README gives it
 ci:
 	$(MAKE) test-opens
+	$(MAKE) test-memset
 	$(MAKE) test-views
 	$(MAKE) check-model
 	$(MAKE) bench

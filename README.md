@@ -68,6 +68,6 @@ The test command, which continuous integration runs on a clean clone:
 
     make ci
 
-It runs the open-net check and the views check on their test cases, checks the model and the generated cases, runs `signoff run signoff/pulse_compressor.toml --only lock,design,bench,coverage,mutants`, runs the flow through placement with the memory-set and floorplan checks, and runs `signoff run --early` on the placed database.
+It runs the open-net check, the memory-set check and the views check on their test cases, checks the model and the generated cases, runs `signoff run signoff/pulse_compressor.toml --only lock,design,bench,coverage,mutants`, runs the flow through placement with the memory-set and floorplan checks, and runs `signoff run --early` on the placed database.
 
-The stages run in order, each from the checkpoint of the one before, in `build/pulse_compressor/`: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco` (one round of timing repair on the routed database's extracted parasitics, an incremental route, and a check of its own extraction for open nets, whose nets are routed again), `gds` and `views` (GDS, LEF abstract, netlist, SDC for the `func` and `shift` modes, pin order, memory list, and Liberty and SPEF for each corner, in `views/`; see Integration notes, section Hand-off views). A stage is redone when the content of its inputs changes. `make signoff` cleans the build, runs every stage to the views, then runs `signoff run signoff/pulse_compressor.toml` and the project's own checks (scan shift simulation, four-state simulation, memory set, clock report, the floorplan check on the final database and the views check). `make release` does the same with sign-off's release bars (`--release`), and compares the run's figures with the committed `runs/signoff.csv` instead of writing it, so it follows a `make signoff` whose record has been committed. `make signoff-checks` does the same on the build as it stands, which make first brings up to date stage by stage, and records the run's figures in `runs/signoff.csv`. `make test-opens` shows the open-net check passing a whole net and failing an open one, and `make test-views` the views check passing a stub block and failing on each of its bad inputs. `make check-views` runs the views check on the build as it stands. `make power-sources` writes the sign-off feed points from the power grid. `make model` runs the Murphi models (outside CI). `THREADS` sets the thread count of every stage (12, which leaves three of the machine's 15 cores free; results depend on it, so it is part of each layout stage's stamp), and `TWIDDLE_WIDTH` the twiddle width (10, accepted 10 to 14). `build/` may be a link to a cache folder; nothing under it is committed.
+The stages run in order, each from the checkpoint of the one before, in `build/pulse_compressor/`: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco` (one round of timing repair on the routed database's extracted parasitics, an incremental route, and a check of its own extraction for open nets, whose nets are routed again), `gds` and `views` (GDS, LEF abstract, netlist, SDC for the `func` and `shift` modes, pin order, memory list, and Liberty and SPEF for each corner, in `views/`; see Integration notes, section Hand-off views). A stage is redone when the content of its inputs changes. `make signoff` cleans the build, runs every stage to the views, then runs `signoff run signoff/pulse_compressor.toml` and the project's own checks (scan shift simulation, four-state simulation, memory set, clock report, the floorplan check on the final database and the views check). `make release` does the same with sign-off's release bars (`--release`), and compares the run's figures with the committed `runs/signoff.csv` instead of writing it, so it follows a `make signoff` whose record has been committed. `make signoff-checks` does the same on the build as it stands, which make first brings up to date stage by stage, and records the run's figures in `runs/signoff.csv`. `make test-opens` shows the open-net check passing a whole net and failing an open one, `make test-memset` the memory-set check passing the memory list's left-out row and failing on a used row, an extended row, a list outside the views, a netlist and a script that name a withdrawn shape, and `make test-views` the views check passing a stub block and failing on each of its bad inputs. `make check-views` runs the views check on the build as it stands. `make power-sources` writes the sign-off feed points from the power grid. `make model` runs the Murphi models (outside CI). `THREADS` sets the thread count of every stage (12, which leaves three of the machine's 15 cores free; results depend on it, so it is part of each layout stage's stamp), and `TWIDDLE_WIDTH` the twiddle width (10, accepted 10 to 14). `build/` may be a link to a cache folder; nothing under it is committed.

@@ -8,7 +8,7 @@ The tables below carry the figures of one run each, named in the table's title.
 Outline and pins
 ----------------
 
-.. table:: Outline, clean sign-off run of commit 0a05618 (runs/2026-12-21-clean-signoff.rst)
+.. table:: Outline, release run of commit 4950d56 (runs/2026-12-21-release-1.0.rst)
 
    ===========  ==============================================================================
    Item         Value
@@ -22,7 +22,7 @@ Outline and pins
 
 Each edge's ports are spread evenly over a stretch of the edge, in the order below, west to east on the north and south edges and south to north on the west edge. A bus runs lowest bit first. The pins alternate between the edge's two layers in that order, so neighbouring bits sit on different layers. Positions are pin centres along the edge, measured from the south-west corner. Every pin is 0.2 um wide and reaches 1 um into the block.
 
-.. table:: Pin order, from the LEF of the clean sign-off run of commit 0a05618 (runs/2026-12-21-clean-signoff.rst)
+.. table:: Pin order, from the LEF of the release run of commit 4950d56 (runs/2026-12-21-release-1.0.rst)
 
    =====  ===============================================================  ==========  ==================
    Edge   Ports in order                                                   Layers      Position (um)
@@ -55,7 +55,7 @@ Clocks
 
 The block is timed with propagated clocks, and the timing models are written from the functional constraints with the clocks propagated through the block's trees. So each clock-to-output, setup and hold arc of a Liberty view includes the insertion delay. The port budgets in Interface (section Ports) count from the mean clock arrival at the block's registers. The constraints set each budget against the clock pin of the register that lies nearest that mean at each corner. The chip should therefore treat each clock pin as a sink with the mean arrival below as its latency, and bring the clock to the pixel engine's and the capture memory's port registers in step with it.
 
-.. table:: Clock arrival at the registers in ns, clean sign-off run of commit 0a05618 (runs/2026-12-21-clean-signoff.rst)
+.. table:: Clock arrival at the registers in ns, release run of commit 4950d56 (runs/2026-12-21-release-1.0.rst)
 
    ============  ======  ==============  ============  =============  ===============
    Clock         Corner  Clock report,   Clock report  Sign-off mean  Port registers,
@@ -103,7 +103,7 @@ Scan
 
 Scan is full, in eight chains stitched in placement order. Seven are on ``clk_core`` and one on ``clk_acq``, so no chain crosses a domain. All chains start and end at the west edge, and each ``scan_out`` is driven by a buffer beside the chain's last flip-flop. In ``shift`` mode the tester holds ``scan_en`` and ``test_mode`` at 1 and drives both clocks at 25 MHz. ``scan_en`` is also the test enable of every clock gate, and ``test_mode`` takes each local reset straight from its pin, so the tester holds both reset pins high while it shifts. In functional mode the chip holds ``scan_en`` and ``test_mode`` at 0. Sign-off times the modes ``func`` and ``shift``. A capture cycle, with ``test_mode`` at 1 and ``scan_en`` at 0, is not timed as a separate mode.
 
-.. table:: Scan chains, clean sign-off run of commit 0a05618 (runs/2026-12-21-clean-signoff.rst)
+.. table:: Scan chains, release run of commit 4950d56 (runs/2026-12-21-release-1.0.rst)
 
    =====  ===============  ================  ============  ==========
    Chain  Input            Output            Clock         Flip-flops
@@ -125,7 +125,7 @@ Power
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. The macros' array supply ``VDDARRAY!`` is joined to ``VDD`` inside the block, so the chip brings no separate array supply. The block has no ring. Its supply pins are TopMetal1 straps that run north to south over the whole height, macros included, alternating ``VSS`` and ``VDD`` every 37.8 um. Inside, they reach the Metal1 rails of the rows, and over each macro they reach Metal5 straps that feed its pins.
 
-.. table:: TopMetal1 supply straps, from the LEF of the clean sign-off run of commit 0a05618 (runs/2026-12-21-clean-signoff.rst)
+.. table:: TopMetal1 supply straps, from the LEF of the release run of commit 4950d56 (runs/2026-12-21-release-1.0.rst)
 
    =======  ======  =============================  =====  ==================
    Net      Straps  Centres, x (um)                Width  Extent, y (um)
@@ -137,7 +137,7 @@ The block has one supply, ``VDD``, and one ground, ``VSS``. The macros' array su
 
 The chip's grid meets the straps from TopMetal2, which the block leaves empty. Sign-off's IR analysis assumes east-west TopMetal2 straps in ``VDD`` and ``VSS`` pairs at a pitch of 150 um, at the heights below, and feeds the block's grid at each crossing with a strap of the same net (``make power-sources`` writes these feed points from the power grid). A chip grid at other heights or at a wider pitch changes the block's drop, which must then be analysed again.
 
-.. table:: TopMetal2 crossings and static IR drop, clean sign-off run of commit 0a05618 (runs/2026-12-21-clean-signoff.rst)
+.. table:: TopMetal2 crossings and static IR drop, release run of commit 4950d56 (runs/2026-12-21-release-1.0.rst)
 
    =======  ======================================  ===========  =================  ======================
    Net      TopMetal2 strap centres, y (um)         Feed points  Block's drop       Left of the 3%
@@ -156,7 +156,7 @@ The block uses Metal1 to TopMetal1. Signals are routed on Metal2 to TopMetal1, a
 What the block's sign-off leaves to the chip
 --------------------------------------------
 
-.. table:: Checks at the block, clean sign-off run of commit 0a05618 (runs/2026-12-21-clean-signoff.rst)
+.. table:: Checks at the block, release run of commit 4950d56 (runs/2026-12-21-release-1.0.rst)
 
    ===========================  ==============================================  ==============================
    Check                        At the block                                    Left to the chip

@@ -3,7 +3,7 @@ Runs
 
 Each run is named by its date and what it tried. Figures are at the slow corner (1.08 V, 125 C) with 5% OCV derates and 0.3 ns of setup uncertainty, from the flow's own timing report, with ideal clocks before the tree. Area is standard-cell area without the macros.
 
-``signoff.csv`` holds the figures of the last whole sign-off run (the second build of ``2026-12-21-clean-signoff.rst``). It is generated: ``signoff run signoff/pulse_compressor.toml --record`` writes it, and ``make signoff`` runs that command.
+``signoff.csv`` holds the figures of the last whole sign-off run with ``--record`` (the second build of ``2026-12-21-clean-signoff.rst``). The release run (``2026-12-21-release-1.0.rst``) compared its figures with it, and all 19 items of that comparison passed. It is generated: ``signoff run signoff/pulse_compressor.toml --record`` writes it, and ``make signoff`` runs that command.
 
 .. list-table::
    :header-rows: 1
@@ -155,6 +155,15 @@ Each run is named by its date and what it tried. Figures are at the slow corner 
    * - `2026-12-21 clean sign-off runs <2026-12-21-clean-signoff.rst>`_, second build
      - 0a05618, ``make signoff`` from a clean checkout
      - whole sign-off run, SIGNOFF PASS
+     - +0.294
+     - 0
+     - +0.008 (fast, ``shift``)
+     - 0
+     - pass (main, front-end and well tables)
+     - 1,194,026
+   * - `2026-12-21 release 1.0 <2026-12-21-release-1.0.rst>`_
+     - 4950d56, ``make release`` from a clean checkout
+     - whole sign-off run with ``--release``, SIGNOFF PASS, record compared, views check passes
      - +0.294
      - 0
      - +0.008 (fast, ``shift``)

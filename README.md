@@ -2,19 +2,19 @@
 
 `pulse_compressor` is one block of a phased-array ultrasonic flaw detector ASIC on IHP SG13G2. It takes the receive traces of a 32-element full-matrix capture from the capture memory, compresses two traces at a time against the stored chirp by fast convolution (a 256-point forward FFT, a multiply by the conjugate chirp spectrum and an inverse FFT), and keeps the compressed traces of two transmits in a four-bank store that the total-focusing pixel engine reads through four lanes. It runs at 105 MHz, with about 55,000 cells and nine SRAM macros placed flat.
 
-This is release 1.0 of the block.
+This is release 1.0 of the block, signed off by one `make release` run from a clean checkout of commit 4950d56 (`runs/2026-12-21-release-1.0.rst`).
 
 ![Routed layout, cells coloured by unit](runs/layout.png)
 
-The picture is the final database of the clean sign-off run (`runs/2026-12-21-clean-signoff.rst`, commit 0a05618): link receiver orange, parser and framer yellow, forward FFT light blue, spectrum multiplier pink, inverse FFT green, write packer red, trace store blue, SRAM macros dark grey. The store banks line the north edge and the delay-line and chirp macros the south edge, with each engine's delay-line registers in the channel between its two macros.
+The picture is the final database of the release run (`runs/2026-12-21-release-1.0.rst`, commit 4950d56): link receiver orange, parser and framer yellow, forward FFT light blue, spectrum multiplier pink, inverse FFT green, write packer red, trace store blue, SRAM macros dark grey. The store banks line the north edge and the delay-line and chirp macros the south edge, with each engine's delay-line registers in the channel between its two macros.
 
 ## Status
 
-`make signoff`, run once from a clean checkout of commit 0a05618 as one command at 12 threads, ends `SIGNOFF PASS` (`runs/2026-12-21-clean-signoff.rst`), and `signoff/pending` is empty. The project's own checks pass on the same database. The kit's extra DRC tables were not run (`decks.extra_rules = false`, which sign-off allows for a design of over 10,000 cells), and density was not checked.
+Closed: `make release`, run once from a clean checkout of commit 4950d56 as one command at 12 threads, ends `SIGNOFF PASS pulse_compressor: 31 passed; not applicable: frozen, rebuilt, levels` with sign-off's release bars (`--release`), and its figures match the committed record `runs/signoff.csv` (all 19 record items pass). The project's own checks pass on the same database (scan shift simulation, four-state simulation, memory set, floorplan check), and so does the views check (12 of 12 items, models within 4.1 ps of the block's own port timing). `signoff/pending` is empty. The record comes from the clean `make signoff` run of commit 0a05618 (`runs/2026-12-21-clean-signoff.rst`). The flow repeats exactly at a fixed thread count: the release run's final database is byte for byte that of the clean run.
 
-Release 1.0 is not signed off by a release run. `make release` (a clean build and `signoff run ... --release`) has not been run on this commit: a release run compares its figures with the committed `runs/signoff.csv`, which the clean `make signoff` above wrote, and a clean build with sign-off takes about three hours, more than was left after that run. A first `make release` from a clean checkout of commit 6da56de built the whole flow but stopped at sign-off, because that commit's Makefile asked for `--record` and `--release` together, which sign-off refuses (`runs/2026-12-21-clean-signoff.rst`).
+Open, and not part of the sign-off: the kit's extra DRC tables were not run (`decks.extra_rules = false`, which sign-off allows for a design of over 10,000 cells), density and fill were not checked, and the SRAMs are compared as black boxes in DRC and LVS. These are left to the chip (Integration notes, section What the block's sign-off leaves to the chip).
 
-The figures below come from the clean `make signoff` run of commit 0a05618 (`runs/signoff.csv`, written by `signoff run ... --record`), unless the source column says otherwise.
+The figures below come from the release run of commit 4950d56, unless the source column says otherwise.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|

@@ -10,7 +10,7 @@ The picture is the final database of the release run (`runs/2026-12-21-release-1
 
 ## Status
 
-Closed: `make release`, run once from a clean checkout of commit 4950d56 as one command at 12 threads, ends `SIGNOFF PASS pulse_compressor: 31 passed; not applicable: frozen, rebuilt, levels` with sign-off's release bars (`--release`), and its figures match the committed record `runs/signoff.csv` (all 19 record items pass). The project's own checks pass on the same database (scan shift simulation, four-state simulation, memory set, floorplan check), and so does the views check (12 of 12 items, models within 4.1 ps of the block's own port timing). `signoff/pending` is empty. The record comes from the clean `make signoff` run of commit 0a05618 (`runs/2026-12-21-clean-signoff.rst`). The flow repeats exactly at a fixed thread count: the release run's final database is byte for byte that of the clean run.
+Closed: `make release`, run once from a clean checkout of commit 4950d56 as one command at 12 threads, ends `SIGNOFF PASS pulse_compressor: 31 passed; not applicable: frozen, rebuilt, levels` with sign-off's release bars (`--release`), and its figures match the committed record `runs/signoff.csv` (all 19 record items pass). The project's own checks pass on the same database (scan shift simulation, four-state simulation, memory set, floorplan check), and so does the views check (12 of 12 items, models within 4.1 ps of the block's own port timing). `signoff/pending` is empty. The record comes from the clean `make signoff` run of commit 0a05618 (`runs/2026-12-21-clean-signoff.rst`). The flow repeats exactly at a fixed thread count: the release run's final database is byte for byte that of the clean run. Later commits add the memory-set check's test (`make test-memset`) and documents, and change no RTL, constraint, flow script or sign-off input.
 
 Open, and not part of the sign-off: the kit's extra DRC tables were not run (`decks.extra_rules = false`, which sign-off allows for a design of over 10,000 cells), density and fill were not checked, and the SRAMs are compared as black boxes in DRC and LVS. These are left to the chip (Integration notes, section What the block's sign-off leaves to the chip).
 

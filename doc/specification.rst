@@ -136,10 +136,17 @@ Control registers
      - 3:0
      - 0xF
      - Enables status classes: bit 0 handover, bit 1 discard, bit 2 errors, bit 3 configuration acknowledgements
+   * - 0x02
+     - ``INVERSE_SCALE``
+     - 1:0
+     - 0
+     - Number of the inverse engine's first stages (spans 1, 2, 4) that add without halving
 
-Other bits of a written register are ignored. A write to any other address changes nothing and is reported as an error.
+Other bits of a written register are ignored. A write to 0x03 or any higher address changes nothing and is reported as an error. ``INVERSE_SCALE`` 0 is the scaling of release 1.0, bit for bit.
 
 A configuration packet (register write or chirp spectrum) is applied only when the chain holds no valid frame. Until then it waits at the FIFO head and the chain drains by invalid frames, so a changed spectrum never meets a frame of an earlier transmit. A chirp reload therefore costs about 800 cycles and is made between acquisition sequences.
+
+A write to ``GAIN`` or ``INVERSE_SCALE`` likewise takes effect from the next valid frame, so every valid frame is computed with one setting. A transmit can still mix settings between its pairs when the host writes in mid-transmit, and the host therefore normally writes both registers between transmits.
 
 The chirp memory holds a valid spectrum only after a complete chirp packet. A flag, ``chirp_valid``, is cleared by the core reset and by the first spectrum word of a chirp packet, and set when the last word of a complete chirp packet is written. While it is clear, sample packets are skipped whole and each is reported by a status word, so a spectrum mixed from two loads never compresses a trace.
 
@@ -169,7 +176,7 @@ Status words leave on ``sts_data`` with ``sts_valid`` and ``sts_ready`` (a word 
      - bit 2
    * - 0x4
      - Error
-     - Register address unknown. [7:0] address
+     - Register address unknown (0x03 and up). [7:0] address
      - bit 2
    * - 0x5
      - Error
@@ -177,7 +184,7 @@ Status words leave on ``sts_data`` with ``sts_valid`` and ``sts_ready`` (a word 
      - bit 2
    * - 0x6
      - Config
-     - Register written. [7:0] address
+     - Register written (0x00 to 0x02). [7:0] address
      - bit 3
    * - 0x7
      - Config
@@ -213,7 +220,28 @@ Both engines use 14-bit two's complement data for each of the real and imaginary
 Butterfly
 ~~~~~~~~~
 
-Every stage of both engines pairs positions p and p + L, where L is the stage's span, and halves its results: ``u = rnd(a + c, 1)`` and ``v = rnd(a - c, 1)`` for each of the real and imaginary parts. Both engines therefore scale by 1/256 in total, and no butterfly can overflow.
+Every stage of both engines pairs the value a at position p with the value c at p + L, where L is the stage's span. A stage normally halves its results, ``u = rnd(a + c, 1)`` and ``v = rnd(a - c, 1)`` for each of the real and imaginary parts, and such a stage can't overflow. The first S stages of the inverse engine, where S is ``INVERSE_SCALE``, add without halving instead: ``u = sat(a + c)`` and ``v = sat(a - c)``, with no rounding constant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``INVERSE_SCALE``
+     - Inverse stages that add without halving
+     - Inverse engine scale
+   * - 0
+     - none
+     - 1/256
+   * - 1
+     - span 1
+     - 1/128
+   * - 2
+     - spans 1 and 2
+     - 1/64
+   * - 3
+     - spans 1, 2 and 4
+     - 1/32
+
+The forward engine halves in every stage and scales by 1/256 at every setting. The three stages read decoded levels of the register (span 1 adds without halving when S is not 0, span 2 when S[1] is set, span 4 when S is 3), which change only while the chain holds no valid frame. With S above 0, values can clamp in the unhalved butterflies, and every later value of the inverse engine is 2^S times larger than at setting 0, so its rotators clamp more often. The multiplier does not depend on the setting.
 
 Rotations
 ~~~~~~~~~
@@ -297,38 +325,201 @@ Inverse engine
 
 The inverse engine is the transpose of the forward one with conjugate rotations. It takes the bit-reversed frame and runs stages 7 down to 0. Stage s is the conjugate of rotation R_s, then the butterfly of span 128 >> s. So its spans are 1, 2, then 4, 8, 16, then 32, 64, 128. Position n of its output is sample n of the compressed traces: the real part for receiver 2p and the imaginary part for receiver 2p + 1. Positions 0 to 191 are lags 0 to 191, and positions 193 to 255 are lags -63 to -1.
 
-Overall, output n is r[n] 2^(GAIN - 16) / 256, where r is the circular cross-correlation of the trace with the chirp whose 256-point spectrum is C. The error against a floating-point correlation is stated with the reference model.
+Overall, output n is r[n] 2^(GAIN - 16) 2^S / 256 before any clamp, where r is the circular cross-correlation of the trace with the chirp whose 256-point spectrum is C, and S is ``INVERSE_SCALE``. The error against a floating-point correlation is stated with the reference model.
 
 Reference model
 ~~~~~~~~~~~~~~~
 
-``model/pulse_compressor_model.py`` computes the data path stage by stage as written above, in exact integers. ``model/make_cases.py`` writes the bench's stimulus and expected store contents into ``tests/cases`` from it, and ``model/check_model.py`` holds it to floating point. The figures below are from that check at ``TWIDDLE_WIDTH`` 12, over the committed cases, with pairs in which a rotator or the multiplier saturated left out.
+``model/pulse_compressor_model.py`` computes the data path stage by stage as written above, in exact integers, at every setting of ``INVERSE_SCALE``. ``model/make_cases.py`` writes the bench's stimulus and expected store contents into ``tests/cases`` from it, and ``model/check_model.py`` holds it to floating point. The figures below are from ``python3 model/check_model.py --survey`` at ``TWIDDLE_WIDTH`` 10, over the four committed transmits, with the pairs in which anything clamped left out. An error is in LSB of one real or imaginary part, against the floating-point correlation scaled as given for the inverse engine.
 
 .. list-table::
    :header-rows: 1
 
    * - Comparison
+     - Setting
      - Mean
      - RMS
      - Max
      - Signal to error
    * - Forward engine against DFT / 256
-     - +0.50
-     - 0.71 LSB
-     - 3.42 LSB
-     - 46.9 dB
+     - any
+     - +0.498
+     - 0.767 LSB
+     - 4.805 LSB
+     - 46.2 dB
    * - Whole chain, chirp A, GAIN 2
-     - +0.48
-     - 0.70 LSB
-     - 3.04 LSB
+     - 0
+     - +0.482
+     - 0.697 LSB
+     - 2.501 LSB
      - 23.3 dB
+   * -
+     - 1
+     - +0.484
+     - 0.700 LSB
+     - 2.468 LSB
+     - 29.3 dB
+   * -
+     - 2
+     - +0.480
+     - 0.705 LSB
+     - 2.488 LSB
+     - 35.3 dB
+   * -
+     - 3
+     - +0.477
+     - 0.758 LSB
+     - 3.734 LSB
+     - 40.7 dB
    * - Whole chain, chirp B, GAIN 4
-     - +0.48
-     - 0.71 LSB
-     - 2.99 LSB
+     - 0
+     - +0.484
+     - 0.710 LSB
+     - 2.869 LSB
      - 33.1 dB
+   * -
+     - 1
+     - +0.478
+     - 0.745 LSB
+     - 2.964 LSB
+     - 38.7 dB
+   * -
+     - 2
+     - +0.483
+     - 0.885 LSB
+     - 4.067 LSB
+     - 43.2 dB
+   * -
+     - 3
+     - +0.474
+     - 1.291 LSB
+     - 8.135 LSB
+     - 45.8 dB
+   * - Whole chain, chirp A, GAIN 4
+     - 0
+     - +0.482
+     - 0.714 LSB
+     - 2.986 LSB
+     - 35.2 dB
+   * -
+     - 1
+     - +0.487
+     - 0.772 LSB
+     - 3.734 LSB
+     - 40.5 dB
+   * -
+     - 2
+     - +0.479
+     - 0.956 LSB
+     - 7.468 LSB
+     - 44.7 dB
+   * -
+     - 3
+     - +0.474
+     - 1.494 LSB
+     - 13.937 LSB
+     - 46.8 dB
 
-The mean of about +0.5 LSB comes from rounding half up in every butterfly. The check fails above 1.0 LSB RMS or 3.5 + 2^(11 - T) LSB at most. Note that the overall scale leaves compressed traces small: a full-scale echo of chirp A compresses to about 84 LSB at GAIN 2 and 670 LSB at GAIN 5, and the multiplier saturates from GAIN 6. Because the inverse engine halves in every stage, a compressed pulse uses at most about a tenth of the 14-bit range, which limits the signal-to-error ratio of weak echoes.
+The mean of about +0.5 LSB comes from rounding half up in every halving butterfly. That rounding leaves up to 0.75 LSB RMS and 2.5 LSB at any setting. Errors made ahead of the unhalved stages (in the forward engine, the multiplier and the rotators, whose twiddle error grows with the signal) add up to 0.25 LSB RMS and 1 + 2^(11 - T) LSB at setting 0 for GAIN up to 4, and each unhalved stage doubles them instead of halving them. The check therefore fails above 0.75 + 0.25 x 2^S LSB RMS or 2.5 + 2^S (1 + 2^(11 - T)) LSB at most, for every setting S. At setting 0 these are release 1.0's bounds of 1.0 LSB and 3.5 + 2^(11 - T) LSB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - RMS bound
+     - Max bound at ``TWIDDLE_WIDTH`` 10
+   * - 0
+     - 1.00 LSB
+     - 5.5 LSB
+   * - 1
+     - 1.25 LSB
+     - 8.5 LSB
+   * - 2
+     - 1.75 LSB
+     - 14.5 LSB
+   * - 3
+     - 2.75 LSB
+     - 26.5 LSB
+
+Each bound was seen to fail on an injected fault (``--fault``). A fault that skips the halving in the last stages instead of the first stays within the bounds, and only the expected store contents catch it.
+
+At GAIN 4, setting 3 raises the signal-to-error ratio over setting 0 by 11.6 dB for chirp A and 12.8 dB for chirp B. Settings 1 and 2 give +5.3 and +9.5 dB for chirp A, +5.6 and +10.1 dB for chirp B. The rounding of the halving stages stays the same while the signal grows eightfold, but errors made ahead of the unhalved stages grow with it, so the gain stays below 18 dB.
+
+The pairs left out of these figures are stress cases (described in Test cases, under Transmits). At every setting and gain, pair 1/3 clamps 32 times in a W8 rotator and pair 3/15 14 times in a general rotator. The other clamps are listed below by kind, each a clamp of one real or imaginary part. The name t/p is pair p of transmit t, so 3/4 is the full-scale tone at chirp A's peak and 2/14 the full-scale random noise. No pair of echo traces clamps in these runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Chirp A, GAIN 2
+     - Chirp B, GAIN 4
+     - Chirp A, GAIN 4
+   * - 0
+     - 3/4: multiplier 1
+     - 3/4: multiplier 3
+     - 3/4: multiplier 6
+   * - 1
+     - 3/4: multiplier 1
+     - 3/4: multiplier 3, butterfly 1
+     - 3/4: multiplier 6
+   * - 2
+     - 3/4: general 2, multiplier 1
+     - 3/4: general 6, multiplier 3, butterfly 4
+     - 3/4: general 10, multiplier 6, butterfly 10
+   * - 3
+     - 3/4: W8 3, general 2, multiplier 1, butterfly 2
+     - 2/14: butterfly 1. 3/4: W8 7, general 6, multiplier 3, butterfly 12
+     - 3/4: W8 10, general 10, multiplier 6, butterfly 23
+
+At setting 0 the inverse engine halves in every stage, so a full-scale echo of chirp A compresses to only 586 to 671 LSB at GAIN 5, about a twelfth of the 14-bit range, and the multiplier saturates from GAIN 6. ``INVERSE_SCALE`` lets the inverse engine use the rest of the range. The table gives the compressed peak of a single echo of 8191 times the chirp, from the same run, with the delay stepped by 1/8 sample over every position at which the whole echo lies in the trace. The largest unhalved value is the largest real or imaginary part leaving the unhalved stages, which clamp above 8191.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Echo
+     - GAIN
+     - Setting
+     - Compressed peak
+     - Largest unhalved value
+     - Clamps
+   * - Chirp A in one receiver, delays 0 to 128
+     - 5
+     - 0
+     - 586 to 671 LSB
+     -
+     - none
+   * -
+     - 5
+     - 3
+     - 4,686 to 5,359 LSB
+     - 5,927
+     - none
+   * - Chirp B in one receiver, delays 0 to 160
+     - 5
+     - 0
+     - 386 to 436 LSB
+     -
+     - none
+   * -
+     - 5
+     - 3
+     - 3,094 to 3,480 LSB
+     - 7,309
+     - none
+   * - Chirp A in both receivers of a pair, delays 0 to 128
+     - 4
+     - 3
+     - 2,343 to 2,680 LSB
+     - 4,188
+     - none
+   * -
+     - 5
+     - 3
+     - 4,686 to 5,358 LSB
+     - 8,191
+     - at 635 of 1,025 delays (butterfly 1,022, W8 221)
+
+So at GAIN 5 and setting 3 a single echo of chirp A compresses to at least 4,686 LSB with no clamp, eight times the peak of setting 0. The test cases' peak transmit holds 16 of these delays and peaks at 4,688 to 5,358 LSB (``python3 model/check_model.py``). Chirp B's echo grows by the same factor, but its largest unhalved value comes within 1 dB of a clamp. A real echo's spectrum is mirrored about bin 128, and bin 48, near the centre of chirp B's band, meets its mirror image, bin 208, in a span-4 butterfly, because the two differ by a multiple of 32. The same full-scale echo in both receivers of a pair clamps at GAIN 5 and setting 3, while the compressed peak barely moves, and stays clear at GAIN 4.
 
 Delay lines
 ~~~~~~~~~~~
@@ -436,7 +627,7 @@ Each reset pin is sampled by a synchronizer of its own domain. Its local reset i
 Modes and test
 --------------
 
-In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and the tester drives both clocks at 25 MHz. Scan is full, in eight chains ordered by placement: seven on ``clk_core`` and one on ``clk_acq``, so no chain crosses a domain. Clock gates are ``sg13g2_slgcp_1`` cells with ``scan_en`` on the test enable. They gate the chain enable, the flip-flop delay lines, the control registers and the lane queues. The SRAMs' BIST inputs are tied off and ``A_DLY`` is tied high.
+In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and the tester drives both clocks at 25 MHz. Scan is full, in eight chains ordered by placement: seven on ``clk_core`` and one on ``clk_acq``, so no chain crosses a domain. Clock gates are ``sg13g2_slgcp_1`` cells with ``scan_en`` on the test enable. They gate the chain enable, the flip-flop delay lines, the control registers and the lane queues. The two bits of ``INVERSE_SCALE`` are the exception among the control registers: they hold their value through a feedback multiplexer on the ungated core clock. The SRAMs' BIST inputs are tied off and ``A_DLY`` is tied high.
 
 Scan chains
 ~~~~~~~~~~~

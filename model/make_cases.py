@@ -24,6 +24,16 @@ GAIN_A = 2
 GAIN_B = 4
 NOISE_RMS = 20.0
 
+# INVERSE_SCALE cases
+INVERSE_SCALES = (1, 2, 3)
+PEAK_GAIN = 5
+PEAK_SCALE = 3
+PEAK_DELAY_STEP = 8.5
+FULL_SCALE = 8191
+CLAMP_GAIN = 5
+CLAMP_SCALE = 3
+CLAMP_BIN = 48
+
 # Side-drilled holes as (x mm, depth mm, amplitude at 20 mm of path), and the back wall
 HOLES = ((-3.0, 7.0, 3000.0), (2.5, 11.0, 2200.0), (6.0, 14.5, 1500.0))
 BACK_WALL_DEPTH_MM = 17.0
@@ -135,6 +145,27 @@ def hard_traces(rng):
     }
 
 
+def peak_transmit():
+    """Pair p: one full-scale chirp A echo at 8.5 p samples in receiver 2p, receiver 2p+1 at zero."""
+    time = np.arange(model.TRACE_SAMPLES)
+    receivers = []
+    for pair in range(PAIRS):
+        receivers.append(clip_samples(FULL_SCALE * chirp_a(time - PEAK_DELAY_STEP * pair)))
+        receivers.append([0] * model.TRACE_SAMPLES)
+    return receivers
+
+
+def clamp_transmit():
+    """Pair p: a full-scale complex tone at bin 48 and phase p pi / 8, real part in receiver 2p."""
+    time = np.arange(model.TRACE_SAMPLES)
+    receivers = []
+    for pair in range(PAIRS):
+        angle = 2 * np.pi * CLAMP_BIN * time / model.POINTS + np.pi * pair / 8
+        receivers.append(clip_samples(FULL_SCALE * np.cos(angle)))
+        receivers.append(clip_samples(FULL_SCALE * np.sin(angle)))
+    return receivers
+
+
 def make_transmits():
     rng = np.random.default_rng(SEED)
     transmits = [[echo_trace(rng, tx, rx) for rx in range(ELEMENTS)] for tx in TRANSMIT_ELEMENTS]
@@ -149,28 +180,43 @@ def hex_lines(values, digits):
     return [f"{value:0{digits}x}" for value in values]
 
 
+def sample_lines(transmits):
+    words = []
+    for receivers in transmits:
+        for pair in range(PAIRS):
+            for k in range(model.TRACE_SAMPLES):
+                words.append(model.sample_word(receivers[2 * pair][k], receivers[2 * pair + 1][k]))
+    return hex_lines(words, 8)
+
+
+def expected_lines(transmits, words, gain, inverse_scale):
+    samples = []
+    for receivers in transmits:
+        for trace in model.compress_transmit(receivers, words, gain, inverse_scale=inverse_scale):
+            samples += [value & 0xFFFF for value in trace]
+    return hex_lines(samples, 4)
+
+
 def case_files():
     words_a = spectrum_words(chirp_a(np.arange(64)))
     words_b = spectrum_words(chirp_b(np.arange(32)))
     transmits = make_transmits()
-
-    sample_words = []
-    for receivers in transmits:
-        for pair in range(PAIRS):
-            for k in range(model.TRACE_SAMPLES):
-                sample_words.append(model.sample_word(receivers[2 * pair][k], receivers[2 * pair + 1][k]))
+    peak = [peak_transmit()]
+    clamp = [clamp_transmit()]
 
     files = {
         "chirp_a.hex": hex_lines(words_a, 8),
         "chirp_b.hex": hex_lines(words_b, 8),
-        "transmits.hex": hex_lines(sample_words, 8),
+        "transmits.hex": sample_lines(transmits),
+        "peak_transmit.hex": sample_lines(peak),
+        f"expected_peak_s{PEAK_SCALE}.hex": expected_lines(peak, words_a, PEAK_GAIN, PEAK_SCALE),
+        "clamp_transmit.hex": sample_lines(clamp),
+        f"expected_clamp_s{CLAMP_SCALE}.hex": expected_lines(clamp, words_a, CLAMP_GAIN, CLAMP_SCALE),
     }
-    for name, words, gain in (("expected_a.hex", words_a, GAIN_A), ("expected_b.hex", words_b, GAIN_B)):
-        samples = []
-        for receivers in transmits:
-            for trace in model.compress_transmit(receivers, words, gain):
-                samples += [value & 0xFFFF for value in trace]
-        files[name] = hex_lines(samples, 4)
+    for chirp, words, gain in (("a", words_a, GAIN_A), ("b", words_b, GAIN_B)):
+        files[f"expected_{chirp}.hex"] = expected_lines(transmits, words, gain, 0)
+        for scale in INVERSE_SCALES:
+            files[f"expected_{chirp}_s{scale}.hex"] = expected_lines(transmits, words, gain, scale)
     return {name: "\n".join([HEADER] + lines) + "\n" for name, lines in files.items()}
 
 

@@ -10,7 +10,10 @@ PRODUCT_SHIFT = 16
 DEFAULT_TWIDDLE_WIDTH = 10
 
 # Clamps counted by kind, so that a check can tell which frames saturated
-saturation_count = {"w8": 0, "general": 0, "multiplier": 0}
+saturation_count = {"w8": 0, "general": 0, "multiplier": 0, "butterfly": 0}
+
+# Clamps of the unhalved butterflies, keyed by (span, output, direction), e.g. (2, "u imag", "+")
+butterfly_clamps = {}
 
 
 # Arithmetic
@@ -27,9 +30,17 @@ def sat(value, kind=None):
     return DATA_LIMIT if value > 0 else -DATA_LIMIT
 
 
+def sat_unhalved(value, span, output):
+    if value > DATA_LIMIT or value < -DATA_LIMIT:
+        key = (span, output, "+" if value > 0 else "-")
+        butterfly_clamps[key] = butterfly_clamps.get(key, 0) + 1
+    return sat(value, "butterfly")
+
+
 def reset_saturation_count():
     for kind in saturation_count:
         saturation_count[kind] = 0
+    butterfly_clamps.clear()
 
 
 def bitrev8(index):
@@ -147,13 +158,19 @@ def apply_rotation(x, kind, exponent, table, width, conjugate):
 
 # Engines
 
-def butterfly(data, span):
+def butterfly(data, span, halve=True):
     result = list(data)
     for base in range(0, POINTS, 2 * span):
         for p in range(base, base + span):
             (ar, ai), (cr, ci) = data[p], data[p + span]
-            result[p] = (rnd(ar + cr, 1), rnd(ai + ci, 1))
-            result[p + span] = (rnd(ar - cr, 1), rnd(ai - ci, 1))
+            if halve:
+                result[p] = (rnd(ar + cr, 1), rnd(ai + ci, 1))
+                result[p + span] = (rnd(ar - cr, 1), rnd(ai - ci, 1))
+            else:
+                result[p] = (sat_unhalved(ar + cr, span, "u real"),
+                             sat_unhalved(ai + ci, span, "u imag"))
+                result[p + span] = (sat_unhalved(ar - cr, span, "v real"),
+                                    sat_unhalved(ai - ci, span, "v imag"))
     return result
 
 
@@ -174,12 +191,16 @@ def forward_fft(data, width=DEFAULT_TWIDDLE_WIDTH, table=None):
     return data
 
 
-def inverse_fft(data, width=DEFAULT_TWIDDLE_WIDTH, table=None):
-    """Bit-reversed order in, natural order out, scaled by 1/256."""
+def inverse_fft(data, width=DEFAULT_TWIDDLE_WIDTH, table=None, inverse_scale=0):
+    """Bit-reversed order in, natural order out, scaled by 2^inverse_scale / 256.
+
+    The first inverse_scale stages (spans 1, 2, 4) add without halving.
+    """
     table = table or twiddle_table(width)
     for stage in reversed(range(8)):
+        span = POINTS // 2 >> stage
         data = rotate_frame(data, stage, table, width, conjugate=True)
-        data = butterfly(data, POINTS // 2 >> stage)
+        data = butterfly(data, span, halve=span >= 1 << inverse_scale)
     return data
 
 
@@ -203,22 +224,22 @@ def multiply_spectrum(spectrum, chirp_words, gain):
 # Whole chain for one pair
 
 def compress_pair(real_samples, imag_samples, chirp_words, gain, width=DEFAULT_TWIDDLE_WIDTH,
-                  table=None):
+                  table=None, inverse_scale=0):
     """Compressed traces of receivers 2p and 2p+1, 256 samples each."""
     table = table or twiddle_table(width)
     spectrum = forward_fft(frame(real_samples, imag_samples), width, table)
     product = multiply_spectrum(spectrum, chirp_words, gain)
-    output = inverse_fft(product, width, table)
+    output = inverse_fft(product, width, table, inverse_scale)
     return [x[0] for x in output], [x[1] for x in output]
 
 
-def compress_transmit(receivers, chirp_words, gain, width=DEFAULT_TWIDDLE_WIDTH):
+def compress_transmit(receivers, chirp_words, gain, width=DEFAULT_TWIDDLE_WIDTH, inverse_scale=0):
     """Compressed traces of all 32 receivers of one transmit."""
     table = twiddle_table(width)
     traces = []
     for pair in range(len(receivers) // 2):
         even, odd = compress_pair(receivers[2 * pair], receivers[2 * pair + 1], chirp_words, gain,
-                                  width, table)
+                                  width, table, inverse_scale)
         traces += [even, odd]
     return traces
 

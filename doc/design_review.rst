@@ -108,3 +108,70 @@ Second review
      - serious
      - A release waits for every request accepted before it or on the same edge.
      - Murphi model of the store pipeline, and ``slow_reader`` (the four-lane release case, latencies 7 to 10, all four with the old data).
+
+Release 1.1 change
+------------------
+
+The inverse-engine scaling of release 1.1 (``INVERSE_SCALE``) was reviewed twice from the requirements, the specification and the change alone. The first reading measured the change in a copy of the model on the committed cases and on a sweep of single echoes. The second worked cases through the specification and the RTL patch: a write in mid-transmit, a write between frames while the inverse engine still holds the last valid frame, a write in the first cycle after a core reset, a clamp at each setting, and the acknowledgement in the status stream.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A target of no saturation on the committed chirp A cases can't hold at any setting, since three stress pairs clamp on purpose at setting 0, and at GAIN 5 most committed pairs saturate in the multiplier.
+     - serious
+     - Stress pairs are left out of the figures and reported with their clamp counts. The peak target is for a single echo in one receiver, the other at zero, over a stated sweep of delays.
+     - ``make check-model`` (peak transmit, 4,688 to 5,358 LSB with no clamp), and ``read_rate`` (``FIGURE compressed_peak``).
+   * - E2
+     - Two unhalved stages give 11.9 dB and reach 2,680 LSB at some delays, short of the aims. Span 4 grows the values up to 1.35 times (chirp A) and 1.53 times (chirp B).
+     - serious
+     - The top setting covers spans 1, 2 and 4, the peak target is 4,000 LSB, and the growth at span 4 is stated with the clamp table.
+     - ``make check-model``: clamp counts of every setting; ``read_rate``: clamp transmit, all 24 clamps of the unhalved stages.
+   * - E3
+     - Measured at GAIN 2, setting 0 already reaches 35.2 dB at GAIN 4, so a gain at GAIN 2 shows nothing. At setting 3 the model check's fixed bounds fail.
+     - serious
+     - The gain is measured at GAIN 4, the highest free of multiplier saturation on the echo pairs. The check's bounds are derived for each setting.
+     - ``make check-model`` (+11.6 dB chirp A, +12.7 dB chirp B at GAIN 4).
+   * - E4
+     - The new registers lengthen a scan chain, so a 1.0 shift program is off by their bits, which the frozen port and pin checks can't see. The 1.0 timing ECO moves resized cells, which the frozen placement check rejects.
+     - medium
+     - The integration notes give 1.1's chain lengths, and its chain order is handed over with the views. Start cells stay locked in the ECO, and repair works on new cells only.
+     - The scan shift simulation of the ECO database with its own chain file, and sign-off's frozen check.
+   * - E5
+     - Leaving the ECO out of ``make signoff`` contradicts the requirements, and a change to the 1.0 views script would alter 1.0's released abstract.
+     - medium
+     - ``make signoff`` and CI cover both configurations. The whole-outline obstruction is written by a step of the 1.1 views alone.
+     - ``make signoff``; the views check with ``--whole-outline`` on the 1.1 abstract.
+   * - E6
+     - A write to ``INVERSE_SCALE`` in mid-transmit makes the framer flush the chain inside a transmit. The specification allows this for every configuration packet, but the handover model treats a flush inside a transmit as an error, so that path is not model-checked. It was already so for ``GAIN`` in 1.0.
+     - medium
+     - The write packer writes nothing of an invalid frame, so the transmit completes. The handover model still leaves configuration flushes out, and the specification's model section says what it checks.
+     - ``chirp_reload``: two writes inside one transmit (pairs at settings 3, 1 and 2), each acknowledged, the transmit handed over and every sample checked.
+   * - E7
+     - Full-scale echoes in both receivers of a pair clamp at GAIN 5 and setting 3 at 635 of 1,025 delays, and no status word reports it.
+     - medium
+     - The specification states the settings measured clear for the host to keep to. No clamp status is added in this ECO.
+     - ``make check-model`` (clamp table).
+   * - E8
+     - The order of a write's type 0x6 word against the type 0x1 word of the transmit before it was not stated.
+     - minor
+     - The interface states that the order is free.
+     - ``chirp_reload`` compares status words as a set within each phase.
+   * - E9
+     - A link reset right after a write empties the status FIFO and loses the acknowledgement, with no type 0x8 word.
+     - minor
+     - The integration notes ask the host to write again any register whose acknowledgement it has not received after a link reset. The register keeps its value.
+     - ``link_reset``: the setting survives a link reset.
+   * - E10
+     - The new saturation function returns with ``return``, which Yosys's own SystemVerilog reader rejects.
+     - none
+     - No change. The flow reads the RTL with ``read_slang``, which accepts it, and 1.1's synthesis runs in every ``make signoff``.
+     - ``make eco-synth``.
+
+Cases worked with no fault: a write between frames, while the inverse engine still holds the last valid frame, changes nothing computed, because the write waits until that frame is written and the stages only pass held data across a frame boundary; a write in the first cycle after a core reset is applied at once and acknowledged; a core reset returns the register to 0 and a link reset leaves it; writes to 0x03 and up stay unknown; only data bits 1:0 are read; setting 0 computes what release 1.0 computes; the register's path to the three stages has several nanoseconds to spare by estimate.

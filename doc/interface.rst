@@ -206,6 +206,8 @@ Where requests meet
      - The packet is skipped whole, with a status word of type 0x5.
    * - Status events in the same cycle
      - They are queued in the order handover, discard, parser events. So inside a transmit a malformed packet gives its type 0x2 word before its type 0x3 word.
+   * - A register write right after the last pair of a transmit
+     - The write is applied once that pair's last word is written, and the transmit's type 0x1 word follows two edges after its last write is granted. The order of the type 0x6 word against that type 0x1 word is free.
    * - A capture word in the first cycle after ``rst_core_n`` rises
      - The word enters the FIFO, since the link is not in reset. The parser takes packets from the next marked word, and the framer takes sample packets from pair 0.
    * - A capture word in the first cycle after ``rst_acq_n`` rises
@@ -223,4 +225,4 @@ While the core's local reset is asserted, ``pixN_req_ready``, ``pixN_rsp_valid``
 Integration notes
 -----------------
 
-The capture memory must reset its credit count with ``rst_acq_n`` and must answer a credit with a word within four ``clk_acq`` cycles to keep a pair within 256 core cycles. If it leaves reset one cycle after the block, it still sees all 32 credits, because the first comes four edges after release. The pixel engine must drop the buffers it holds when ``rst_core_n`` is asserted. Chirp reloads cost about 800 core cycles and belong between acquisition sequences.
+The capture memory must reset its credit count with ``rst_acq_n`` and must answer a credit with a word within four ``clk_acq`` cycles to keep a pair within 256 core cycles. If it leaves reset one cycle after the block, it still sees all 32 credits, because the first comes four edges after release. The pixel engine must drop the buffers it holds when ``rst_core_n`` is asserted. A link reset empties the status FIFO, so an acknowledgement queued just before it can be lost, with no type 0x8 word. After a link reset the host writes again every register whose type 0x6 word it has not received. Chirp reloads cost about 800 core cycles and belong between acquisition sequences.

@@ -443,7 +443,7 @@ The mean of about +0.5 LSB comes from rounding half up in every halving butterfl
 
 Each bound was seen to fail on an injected fault (``--fault``). A fault that skips the halving in the last stages instead of the first stays within the bounds, and only the expected store contents catch it.
 
-At GAIN 4, setting 3 raises the signal-to-error ratio over setting 0 by 11.6 dB for chirp A and 12.8 dB for chirp B. Settings 1 and 2 give +5.3 and +9.5 dB for chirp A, +5.6 and +10.1 dB for chirp B. The rounding of the halving stages stays the same while the signal grows eightfold, but errors made ahead of the unhalved stages grow with it, so the gain stays below 18 dB.
+At GAIN 4, setting 3 raises the signal-to-error ratio over setting 0 by 11.6 dB for chirp A and 12.7 dB for chirp B. Settings 1 and 2 give +5.3 and +9.5 dB for chirp A, +5.6 and +10.1 dB for chirp B. The rounding of the halving stages stays the same while the signal grows eightfold, but errors made ahead of the unhalved stages grow with it, so the gain stays below 18 dB.
 
 The pairs left out of these figures are stress cases (described in Test cases, under Transmits). At every setting and gain, pair 1/3 clamps 32 times in a W8 rotator and pair 3/15 14 times in a general rotator. The other clamps are listed below by kind, each a clamp of one real or imaginary part. The name t/p is pair p of transmit t, so 3/4 is the full-scale tone at chirp A's peak and 2/14 the full-scale random noise. No pair of echo traces clamps in these runs.
 
@@ -519,7 +519,7 @@ At setting 0 the inverse engine halves in every stage, so a full-scale echo of c
      - 8,191
      - at 635 of 1,025 delays (butterfly 1,022, W8 221)
 
-So at GAIN 5 and setting 3 a single echo of chirp A compresses to at least 4,686 LSB with no clamp, eight times the peak of setting 0. The test cases' peak transmit holds 16 of these delays and peaks at 4,688 to 5,358 LSB (``python3 model/check_model.py``). Chirp B's echo grows by the same factor, but its largest unhalved value comes within 1 dB of a clamp. A real echo's spectrum is mirrored about bin 128, and bin 48, near the centre of chirp B's band, meets its mirror image, bin 208, in a span-4 butterfly, because the two differ by a multiple of 32. The same full-scale echo in both receivers of a pair clamps at GAIN 5 and setting 3, while the compressed peak barely moves, and stays clear at GAIN 4.
+So at GAIN 5 and setting 3 a single echo of chirp A compresses to at least 4,686 LSB with no clamp, eight times the peak of setting 0. The test cases' peak transmit holds 16 of these delays and peaks at 4,688 to 5,358 LSB (``python3 model/check_model.py``). Chirp B's echo grows by the same factor, but its largest unhalved value comes within 1 dB of a clamp. A real echo's spectrum is mirrored about bin 128, and bin 48, near the centre of chirp B's band, meets its mirror image, bin 208, in a span-4 butterfly, because the two differ by a multiple of 32. The same full-scale echo in both receivers of a pair clamps at GAIN 5 and setting 3, while the compressed peak barely moves, and stays clear at GAIN 4. No status word reports a clamp, so the host must keep to settings that the echoes it expects can't clamp. With full-scale echoes in both receivers of a pair, GAIN 4 with setting 3 is the highest combination measured clear, and with single-receiver echoes of chirp A, GAIN 5 with setting 3.
 
 Delay lines
 ~~~~~~~~~~~
@@ -599,7 +599,7 @@ Utilization is the standard-cell area of the synthesized, scan-replaced netlist 
 Model checking
 --------------
 
-The buffer handover and the store pipeline were checked in two Murphi models before the store RTL was written (``make model``, with rumur). The handover model exchanges frames, buffer takes, writes, ready strobes and releases as messages between the write packer, the store and the reader. It uses two pairs a transmit, a chain two frames long, a write queue of two words, transmit numbers modulo 4 and at most one reset a run. It has an eager reader and a lazy reader, which releases only when it holds both buffers. It checks that no write meets a held buffer, that no ready strobe follows a discard, that a handed-over buffer holds only its own transmit's data, that every message is expected in its state, and that nothing deadlocks. It reaches 12,244 states.
+The buffer handover and the store pipeline were checked in two Murphi models before the store RTL was written (``make model``, with rumur). The handover model exchanges frames, buffer takes, writes, ready strobes and releases as messages between the write packer, the store and the reader. It uses two pairs a transmit, a chain two frames long, a write queue of two words, transmit numbers modulo 4 and at most one reset a run. It has an eager reader and a lazy reader, which releases only when it holds both buffers. It checks that no write meets a held buffer, that no ready strobe follows a discard, that a handed-over buffer holds only its own transmit's data, that every message is expected in its state, and that nothing deadlocks. It reaches 12,244 states. Configuration packets are left out, so it flushes only after the last pair or an abort and treats a flush frame inside a transmit as an error. A configuration packet that waits in mid-transmit does start one, and the write packer writes nothing of it. The bench covers that case.
 
 Writing it settled three rules. The next buffer toggles when a buffer is taken and returns to the discarded buffer on a discard, because otherwise a lazy reader that holds one buffer deadlocks after a discard. The reader drops its buffers with the core reset. The reader never releases while it holds nothing, because such a release can cross a ready strobe and free the new buffer. With that rule a release that crosses a strobe correctly frees the older buffer.
 

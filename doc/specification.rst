@@ -241,7 +241,7 @@ Every stage of both engines pairs the value a at position p with the value c at 
      - spans 1, 2 and 4
      - 1/32
 
-The forward engine halves in every stage and scales by 1/256 at every setting. The three stages read decoded levels of the register (span 1 adds without halving when S is not 0, span 2 when S[1] is set, span 4 when S is 3), which change only while the chain holds no valid frame. With S above 0, values can clamp in the unhalved butterflies, and every later value of the inverse engine is 2^S times larger than at setting 0, so its rotators clamp more often. The multiplier does not depend on the setting.
+The forward engine halves in every stage and scales by 1/256 at every setting. The three stages read decoded levels of the register (span 1 adds without halving when S is not 0, span 2 when S[1] is set, span 4 when S is 3). Each stage holds its level in a register of its own beside the butterfly, loaded in every chain cycle, because the level enters the butterfly's carry chains and the control register sits at the far end of the block. The register changes only while the chain holds no valid frame, and the chain advances hundreds of cycles before the next valid frame reaches the inverse engine, so every valid frame meets the new level. With S above 0, values can clamp in the unhalved butterflies, and every later value of the inverse engine is 2^S times larger than at setting 0, so its rotators clamp more often. The multiplier does not depend on the setting.
 
 Rotations
 ~~~~~~~~~
@@ -584,7 +584,30 @@ Budgets
 Store read path
 ~~~~~~~~~~~~~~~
 
-The store read binds the clock. At about 0.15 ns of clock slew and 10 fF of load the 1024x64 macro's slow access is 7.36 ns, or 7.73 ns with the 5% derate. The period of 9.524 ns, less 0.30 ns of uncertainty, that access and 0.3 ns of scan flip-flop setup, leaves 1.19 ns for the wire from DOUT and the skew between macro and register. The read registers therefore sit within about 50 um of their DOUT pins. The macro inputs have negative setup and a hold of up to 1.05 ns at the slow corner, so every macro's clock is built to arrive about 0.5 ns before the registers around it, which helps the read path and the input hold alike, and delay cells fix the hold that remains. The 64x64 and 256x32 macros leave about 3.5 ns after their access.
+The store read binds the clock. At about 0.15 ns of clock slew and 10 fF of load the 1024x64 macro's slow access is 7.36 ns, or 7.73 ns with the 5% derate. The period of 9.524 ns, less 0.30 ns of uncertainty, that access and 0.3 ns of scan flip-flop setup, leaves 1.19 ns for the wire from DOUT and the skew between macro and register. The store's read registers are therefore to sit within about 50 um of their DOUT pins. The table gives the distance measured in release 1.0's routed database (``scripts/clock_report.tcl``, section Read registers, on the database that ``make eco`` builds), from each DOUT pin to the register that takes it, through buffers and read selects, along x plus y.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Worst distance
+     - Pins over 50 um
+   * - Store banks 0 to 3
+     - 52.4, 49.9, 52.8, 53.2 um
+     - 2, 0, 1, 2 of 64
+   * - Forward delay lines, spans 128 and 64
+     - 170.3, 182.2 um
+     - 24, 37 of 56 (bits 56 to 63 unused)
+   * - Inverse delay lines, spans 128 and 64
+     - 183.3, 168.4 um
+     - 24, 38 of 56 (bits 56 to 63 unused)
+   * - Chirp memory
+     - 296.9 um (``A_DOUT[8]``)
+     - 23 of 32
+
+So the store banks keep to the budget within about 3 um. The delay lines and the chirp memory do not, and their paths live on the 3.5 ns that the 64x64 and 256x32 macros leave after their access. In release 1.0 the chirp memory's ``A_DOUT[11]`` drove 70 fF of wire to its register, over the pin's limit, and the timing ECO buffers any such pin. A placement rule that keeps each read register within 50 um of its pin belongs to the next rebuild of the base database, not to the 1.1 ECO.
+
+The macro inputs have negative setup and a hold of up to 1.05 ns at the slow corner, so every macro's clock is built to arrive about 0.5 ns before the registers around it, which helps the read path and the input hold alike, and delay cells fix the hold that remains. The 64x64 and 256x32 macros leave about 3.5 ns after their access.
 
 Read latency
 ~~~~~~~~~~~~

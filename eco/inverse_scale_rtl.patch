@@ -66,10 +66,11 @@ diff -ru a/rtl/fft_butterfly_stage.sv b/rtl/fft_butterfly_stage.sv
    input  logic signed [13:0] in_real,
    input  logic signed [13:0] in_imag,
    output logic signed [13:0] out_real,
-@@ -32,6 +34,20 @@
+@@ -32,6 +34,21 @@
    logic signed [14:0] sum_imag;
    logic signed [14:0] difference_real;
    logic signed [14:0] difference_imag;
++  logic               full_scale;
 +  logic signed [14:0] rounding;
 +  logic signed [13:0] result_sum_real;
 +  logic signed [13:0] result_sum_imag;
@@ -87,11 +88,21 @@ diff -ru a/rtl/fft_butterfly_stage.sv b/rtl/fft_butterfly_stage.sv
  
    clock_gate u_gate (
      .clk         (clk),
-@@ -51,15 +67,21 @@
+@@ -51,15 +68,31 @@
  
    assign second_half = position[PHASE_BIT];
  
 -  // Halving butterfly with rounding
++  // The level of unhalved is held beside the butterfly, since it enters the carry
++  // chains and comes from the far end of the block. It changes only between frames.
++  always_ff @(posedge chain_clock or negedge rst_n) begin
++    if (!rst_n) begin
++      full_scale <= 1'b0;
++    end else begin
++      full_scale <= unhalved;
++    end
++  end
++
 +  // Butterfly, halved with rounding or saturated at full scale
    assign held_real       = delay_out[13:0];
    assign held_imag       = delay_out[27:14];
@@ -99,23 +110,23 @@ diff -ru a/rtl/fft_butterfly_stage.sv b/rtl/fft_butterfly_stage.sv
 -  assign sum_imag        = 15'(held_imag) + 15'(in_imag) + 15'sd1;
 -  assign difference_real = 15'(held_real) - 15'(in_real) + 15'sd1;
 -  assign difference_imag = 15'(held_imag) - 15'(in_imag) + 15'sd1;
-+  assign rounding        = unhalved ? 15'sd0 : 15'sd1;
++  assign rounding        = full_scale ? 15'sd0 : 15'sd1;
 +  assign sum_real        = 15'(held_real) + 15'(in_real) + rounding;
 +  assign sum_imag        = 15'(held_imag) + 15'(in_imag) + rounding;
 +  assign difference_real = 15'(held_real) - 15'(in_real) + rounding;
 +  assign difference_imag = 15'(held_imag) - 15'(in_imag) + rounding;
 +
-+  assign result_sum_real        = unhalved ? saturate(sum_real) : sum_real[14:1];
-+  assign result_sum_imag        = unhalved ? saturate(sum_imag) : sum_imag[14:1];
-+  assign result_difference_real = unhalved ? saturate(difference_real) : difference_real[14:1];
-+  assign result_difference_imag = unhalved ? saturate(difference_imag) : difference_imag[14:1];
++  assign result_sum_real        = full_scale ? saturate(sum_real) : sum_real[14:1];
++  assign result_sum_imag        = full_scale ? saturate(sum_imag) : sum_imag[14:1];
++  assign result_difference_real = full_scale ? saturate(difference_real) : difference_real[14:1];
++  assign result_difference_imag = full_scale ? saturate(difference_imag) : difference_imag[14:1];
  
 -  assign delay_in = second_half ? {difference_imag[14:1], difference_real[14:1]} : {in_imag, in_real};
 +  assign delay_in = second_half ? {result_difference_imag, result_difference_real} : {in_imag, in_real};
  
    // Delay line
    if (SPAN >= 64) begin : g_sram
-@@ -91,8 +113,8 @@
+@@ -91,8 +124,8 @@
        out_real <= '0;
        out_imag <= '0;
      end else if (second_half) begin
@@ -217,7 +228,7 @@ diff -ru a/rtl/fft_inverse.sv b/rtl/fft_inverse.sv
    input  logic signed [13:0] in_real,
    input  logic signed [13:0] in_imag,
    output logic signed [13:0] out_real,
-@@ -41,6 +43,16 @@
+@@ -41,6 +43,17 @@
  
    logic signed [13:0] real_link [14];
    logic signed [13:0] imag_link [14];
@@ -226,15 +237,16 @@ diff -ru a/rtl/fft_inverse.sv b/rtl/fft_inverse.sv
 +  logic               unhalved_5;
 +
 +  // Stages that add without halving
-+  // The setting is decoded straight from the register and not staged along the
-+  // chain. It changes only while the chain holds no valid frame.
++  // The setting is decoded straight from the register, and each stage holds its
++  // level in a register of its own beside the butterfly. It changes only while
++  // the chain holds no valid frame.
 +  assign unhalved_7 = inverse_scale != 2'd0;
 +  assign unhalved_6 = inverse_scale[1];
 +  assign unhalved_5 = inverse_scale == 2'd3;
  
    // Group of spans 1, 2
    fft_butterfly_stage #(
-@@ -51,6 +63,7 @@
+@@ -51,6 +64,7 @@
      .rst_n        (rst_n),
      .chain_enable (chain_enable),
      .scan_en      (scan_en),
@@ -242,7 +254,7 @@ diff -ru a/rtl/fft_inverse.sv b/rtl/fft_inverse.sv
      .in_real      (in_real),
      .in_imag      (in_imag),
      .out_real     (real_link[0]),
-@@ -80,6 +93,7 @@
+@@ -80,6 +94,7 @@
      .rst_n        (rst_n),
      .chain_enable (chain_enable),
      .scan_en      (scan_en),
@@ -250,7 +262,7 @@ diff -ru a/rtl/fft_inverse.sv b/rtl/fft_inverse.sv
      .in_real      (real_link[1]),
      .in_imag      (imag_link[1]),
      .out_real     (real_link[2]),
-@@ -111,6 +125,7 @@
+@@ -111,6 +126,7 @@
      .rst_n        (rst_n),
      .chain_enable (chain_enable),
      .scan_en      (scan_en),
@@ -258,7 +270,7 @@ diff -ru a/rtl/fft_inverse.sv b/rtl/fft_inverse.sv
      .in_real      (real_link[3]),
      .in_imag      (imag_link[3]),
      .out_real     (real_link[4]),
-@@ -140,6 +155,7 @@
+@@ -140,6 +156,7 @@
      .rst_n        (rst_n),
      .chain_enable (chain_enable),
      .scan_en      (scan_en),
@@ -266,7 +278,7 @@ diff -ru a/rtl/fft_inverse.sv b/rtl/fft_inverse.sv
      .in_real      (real_link[5]),
      .in_imag      (imag_link[5]),
      .out_real     (real_link[6]),
-@@ -169,6 +185,7 @@
+@@ -169,6 +186,7 @@
      .rst_n        (rst_n),
      .chain_enable (chain_enable),
      .scan_en      (scan_en),
@@ -274,7 +286,7 @@ diff -ru a/rtl/fft_inverse.sv b/rtl/fft_inverse.sv
      .in_real      (real_link[7]),
      .in_imag      (imag_link[7]),
      .out_real     (real_link[8]),
-@@ -200,6 +217,7 @@
+@@ -200,6 +218,7 @@
      .rst_n        (rst_n),
      .chain_enable (chain_enable),
      .scan_en      (scan_en),
@@ -282,7 +294,7 @@ diff -ru a/rtl/fft_inverse.sv b/rtl/fft_inverse.sv
      .in_real      (real_link[9]),
      .in_imag      (imag_link[9]),
      .out_real     (real_link[10]),
-@@ -229,6 +247,7 @@
+@@ -229,6 +248,7 @@
      .rst_n        (rst_n),
      .chain_enable (chain_enable),
      .scan_en      (scan_en),
@@ -290,7 +302,7 @@ diff -ru a/rtl/fft_inverse.sv b/rtl/fft_inverse.sv
      .in_real      (real_link[11]),
      .in_imag      (imag_link[11]),
      .out_real     (real_link[12]),
-@@ -258,6 +277,7 @@
+@@ -258,6 +278,7 @@
      .rst_n        (rst_n),
      .chain_enable (chain_enable),
      .scan_en      (scan_en),

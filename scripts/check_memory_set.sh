@@ -34,7 +34,7 @@ fi
 # Every kit view, netlist, database and layout, but not logs and reports, which
 # only describe them.
 built=()
-for folder in build/kit build/pulse_compressor; do
+for folder in build/kit build/pulse_compressor build/pulse_compressor_1_1; do
   [ -d "$folder" ] || continue
   mapfile -t -O "${#built[@]}" built < <(find -L "$folder" -type f ! -name '*.log' ! -name '*.rpt' ! -name '*.stamp')
 done

@@ -431,6 +431,8 @@ def main():
     parser.add_argument("--withdrawn", default="flow/withdrawn_memories.txt")
     parser.add_argument("--sdc", default="constraints/func.sdc")
     parser.add_argument("--work", help="folder for the timing sessions (default BUILD/check_views)")
+    parser.add_argument("--whole-outline", action="store_true",
+                        help="hold the abstract's obstructions to the whole die, not only the core")
     parser.add_argument("--only", help="comma-separated groups: lef, pins, memories, liberty")
     parser.add_argument("--corners", default=",".join(CORNER_CHECKS),
                         help="comma-separated corners for the timing models")
@@ -509,19 +511,22 @@ def main():
                + (f" ({' '.join(sorted(set(on_free))[:10])})" if on_free else ""))
 
         # Obstructions
-        # Each layer from Metal1 to TopMetal1 must be obstructed over the whole core, the
-        # union of its OBS rectangles leaving no part of the core rectangle open.
-        core_area = (core[2] - core[0]) * (core[3] - core[1])
+        # Each layer from Metal1 to TopMetal1 must be obstructed over the whole core, or with
+        # --whole-outline over the whole die, the union of its OBS rectangles leaving no part
+        # of that rectangle open.
+        region = die if arguments.whole_outline else core
+        region_name = "die" if arguments.whole_outline else "core"
+        region_area = (region[2] - region[0]) * (region[3] - region[1])
         open_layers = []
         coverage = []
         for layer in OBSTRUCTED_LAYERS:
             rects = [box for name, box in obstructions if name == layer]
-            share = covered_area(rects, core) / core_area
+            share = covered_area(rects, region) / region_area
             coverage.append(f"{layer} {100 * share:.3f}%")
-            if core_area - share * core_area > 1e-6:
+            if region_area - share * region_area > 1e-6:
                 open_layers.append(layer)
         report(not open_layers, "lef obstructions",
-               f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um covered: "
+               f"{region_name} {region[2] - region[0]:.2f} x {region[3] - region[1]:.2f} um covered: "
                + ", ".join(coverage))
 
     # Pin order

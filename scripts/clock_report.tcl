@@ -215,3 +215,74 @@ foreach entry [lsort -dictionary -index 0 $by_name] {
       [llength $near_times] $register_time [expr {$register_time - $macro_time}]]
   }
 }
+
+# Read registers
+# Each macro output is followed through buffers, and the read selects of the delay lines,
+# to the first registers that take it, and the pin's read register is the nearest of
+# those. Distances run from the pin to the register's centre along x plus y. The table
+# gives each macro's worst pin and the number of pins whose register lies over 50 um away.
+# Outputs that nothing reads, such as the delay lines' unused bits, are left out.
+proc read_registers {net} {
+  set frontier [list $net]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set found {}
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[$inst findITerm CLK] ne "NULL"} {
+          lappend found $inst
+        } elseif {![[$inst getMaster] isBlock]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    if {[llength $found]} {
+      return $found
+    }
+    set frontier $next
+  }
+  return {}
+}
+puts ""
+puts [format "%-44s %5s %12s %-16s %6s" macro pins worst_um worst_pin over_50]
+foreach inst [lsort -dictionary -index 0 [lmap inst [$block getInsts] {list [$inst getName] $inst}]] {
+  set inst [lindex $inst 1]
+  if {![[$inst getMaster] isBlock]} continue
+  set worst -1
+  set worst_pin ""
+  set far 0
+  set pins 0
+  foreach iterm [$inst getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    if {![llength [lsearch -all -inline [lmap load [[$iterm getNet] getITerms] {$load isInputSignal}] 1]]} continue
+    incr pins
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set nearest Inf
+    foreach register [read_registers [$iterm getNet]] {
+      set register_box [$register getBBox]
+      set distance [expr {(abs(([$register_box xMin] + [$register_box xMax]) / 2.0 - $pin_x)
+        + abs(([$register_box yMin] + [$register_box yMax]) / 2.0 - $pin_y)) / $dbu}]
+      set nearest [expr {min($nearest, $distance)}]
+    }
+    if {$nearest == Inf} {
+      puts "clock report: [$inst getName]/[[$iterm getMTerm] getName] reaches no register"
+      exit 1
+    }
+    if {$nearest > 50} {
+      incr far
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set worst_pin [[$iterm getMTerm] getName]
+    }
+  }
+  puts [format "%-44s %5d %12.1f %-16s %6d" [$inst getName] $pins $worst $worst_pin $far]
+}

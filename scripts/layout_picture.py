@@ -1,4 +1,6 @@
-# Layout picture: macros and standard cells coloured by unit, from a placed or routed database
+# Layout picture: macros and standard cells coloured by unit, from a placed or routed database.
+# Given a start database as well, the units are drawn pale and the cells that the start
+# lacks stand out in black.
 import os
 import struct
 import sys
@@ -9,6 +11,7 @@ import odb
 database_path = sys.argv[1]
 picture_path = sys.argv[2]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 1200
+start_path = sys.argv[4] if len(sys.argv) > 4 else None
 
 database = odb.dbDatabase.create()
 odb.read_db(database, database_path)
@@ -76,16 +79,40 @@ for _ in range(12):
         break
 
 
-# Standard cells first, then macros on top
+# Cells of a start database
+start_names = None
+if start_path:
+    start = odb.dbDatabase.create()
+    odb.read_db(start, start_path)
+    start_names = {instance.getName() for instance in start.getChip().getBlock().getInsts()}
+
+
+def pale(colour):
+    return tuple(int(255 - (255 - value) * 0.35) for value in colour)
+
+
+# Standard cells first, then macros, then new cells on top, each drawn at least 3 pixels wide
+new_cells = []
 for instance in block.getInsts():
     master = instance.getMaster()
     if master.isBlock() or master.isFiller() or not instance.isPlaced():
         continue
-    unit = assigned.get(instance.getName())
-    fill(instance.getBBox(), colours.get(unit, other))
+    colour = colours.get(assigned.get(instance.getName()), other)
+    if start_names is not None:
+        if instance.getName() not in start_names:
+            new_cells.append(instance)
+            continue
+        colour = pale(colour)
+    fill(instance.getBBox(), colour)
 for instance in block.getInsts():
     if instance.getMaster().isBlock():
         fill(instance.getBBox(), macro_colour)
+margin = int(1.5 / scale)
+for instance in new_cells:
+    box = instance.getBBox()
+    fill(odb.Rect(box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin), (0, 0, 0))
+if start_names is not None:
+    print(f"picture: {len(new_cells)} cells not in the start database")
 fill(die, (0, 0, 0), outline=True)
 
 

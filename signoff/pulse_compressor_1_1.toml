@@ -1,5 +1,6 @@
 # Sign-off configuration of release 1.1, the inverse-engine scaling ECO on release 1.0
-include = ["signoff/pulse_compressor.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/pulse_compressor.limits.toml", "signoff/power_sources.toml",
+  "signoff/pulse_compressor_1_1.removed.toml"]
 design = "eco/design.json"
 patience = 4
 
@@ -20,10 +21,13 @@ gds = "$build/views/pulse_compressor.gds"
 [decks]
 extra_rules = false
 
-# The ECO's start: release 1.0's routed database, which make rebuilds from the frozen sources
+# The ECO's start: release 1.0's routed database, which make rebuilds from the frozen sources.
+# Its exceptions, in the included list, are the fill and the start cells of the logic that the
+# change replaces, which no longer drive anything once the new cones take their registers.
 [frozen]
 start = "build/pulse_compressor/eco.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "fill is placed again around the new cells, and the replaced logic is removed"
 
 # Goals of the change
 [[goal]]

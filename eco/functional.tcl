@@ -1,0 +1,478 @@
+# Functional ECO of release 1.1 on release 1.0's routed database
+# eco/cone_patch.py has compared the two syntheses and listed the cones to copy: the new
+# gates, the new registers and the register inputs that move to new logic. Here they are
+# built into the start database, the logic that no longer drives anything is taken out,
+# and only new cells are placed, repaired and routed. Start cells keep their places.
+source flow/common.tcl
+
+read_corner_libraries
+read_db $::env(ECO_START)
+source $kit/setRC.tcl
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc report_timing_line {label} {
+  puts [format "eco: %s, setup WNS %.3f ns TNS %.3f ns (slow), hold WNS %.3f ns (fast) %.3f ns (slow)" \
+    $label [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] \
+    [worst_slack -min -corner fast] [worst_slack -min -corner slow]]
+}
+set dbu [$block getDbUnitsPerMicron]
+source $::env(ECO_PATCH)
+
+# Start state
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set start_nets [dict create]
+set start_pins [dict create]
+foreach net [$block getNets] {
+  dict set start_nets [$net getName] 1
+  dict set start_pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+}
+
+source flow/routing_layers.tcl
+remove_fillers
+global_route -start_incremental
+
+proc find_instance {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    puts "eco: no instance $name in the start database"
+    exit 1
+  }
+  return $inst
+}
+
+# Net of a reference from the patch: a new net, a pin of a start cell, a port or a constant
+set ties [dict create]
+proc reference_net {kind args} {
+  global block db ties
+  switch $kind {
+    net {
+      return [$block findNet [lindex $args 0]]
+    }
+    pin {
+      lassign $args name pin
+      set iterm [[find_instance $name] findITerm $pin]
+      if {[$iterm getNet] eq "NULL"} {
+        $iterm connect [odb::dbNet_create $block "eco_[string map {. _ [ _ ] _ $ _ \\ {}} $name]_$pin"]
+      }
+      return [$iterm getNet]
+    }
+    port {
+      # An input's port buffer is passed, so that new loads hang on the buffered net
+      set bterm [$block findBTerm [lindex $args 0]]
+      if {$bterm eq "NULL"} {
+        puts "eco: no port [lindex $args 0]"
+        exit 1
+      }
+      set net [$bterm getNet]
+      set loads [lsearch -all -inline -not -exact [lmap iterm [$net getITerms] {
+        expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
+      if {[llength $loads] == 1 && [regexp {^sg13g2_buf_} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
+      }
+      return $net
+    }
+    const {
+      set value [lindex $args 0]
+      if {![dict exists $ties $value]} {
+        set master [dict get {0 sg13g2_tielo 1 sg13g2_tiehi} $value]
+        set pin [dict get {0 L_LO 1 L_HI} $value]
+        set tie [odb::dbInst_create $block [$db findMaster $master] eco_tie_$value]
+        set net [odb::dbNet_create $block eco_constant_$value]
+        [$tie findITerm $pin] connect $net
+        dict set ties $value $net
+      }
+      return [dict get $ties $value]
+    }
+  }
+}
+
+# New nets and cells
+foreach name $eco_nets {
+  odb::dbNet_create $block $name
+}
+set new_cells {}
+foreach entry $eco_cells {
+  lassign $entry name master connections anchors
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  set anchors_of($name) $anchors
+  foreach connection $connections {
+    [$inst findITerm [lindex $connection 0]] connect [reference_net {*}[lrange $connection 1 end]]
+  }
+  lappend new_cells $inst
+}
+
+# New registers
+# Each is the scan twin of its synthesized cell. Its clock, reset, scan enable and place
+# in a chain come after placement, from a start register nearby.
+set new_registers {}
+foreach entry $eco_registers {
+  lassign $entry name master sibling_name connections
+  set scan_master [$db findMaster [string map {sg13g2_df sg13g2_sdf} $master]]
+  if {$scan_master eq "NULL"} {
+    puts "eco: no scan twin of $master"
+    exit 1
+  }
+  set inst [odb::dbInst_create $block $scan_master $name]
+  foreach connection $connections {
+    [$inst findITerm [lindex $connection 0]] connect [reference_net {*}[lrange $connection 1 end]]
+  }
+  set sibling_of($name) [find_instance $sibling_name]
+  lappend new_registers $inst
+}
+
+# Register inputs moved to the new logic
+set old_nets {}
+foreach entry $eco_endpoints {
+  lassign $entry name pin kind
+  set iterm [[find_instance $name] findITerm $pin]
+  set net [reference_net $kind {*}[lrange $entry 3 end]]
+  if {[$iterm getNet] ne "NULL"} {
+    lappend old_nets [$iterm getNet]
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
+puts "eco: [llength $new_cells] gates and [llength $new_registers] registers added, [llength $eco_endpoints] register inputs moved"
+
+# Dead logic
+# A start cell whose outputs reach no load any more is removed, and so in turn are the
+# cells that only fed it. Antenna diodes count as no load and go with their net.
+proc is_diode {iterm} {
+  string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]
+}
+proc loads_of {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![is_diode $iterm]} {
+      incr count
+    }
+  }
+  return $count
+}
+set removed {}
+set pending [lmap net $old_nets {$net getName}]
+while {[llength $pending]} {
+  set net [$block findNet [lindex $pending 0]]
+  set pending [lrange $pending 1 end]
+  if {$net eq "NULL" || [loads_of $net]} continue
+  set victims {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[is_diode $iterm]} {
+      lappend victims $inst
+      continue
+    }
+    if {![$iterm isOutputSignal] || [[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL"} continue
+    set busy 0
+    foreach other [$inst getITerms] {
+      if {[$other getSigType] eq "SIGNAL" && [$other isOutputSignal] && [$other getNet] ne "NULL" &&
+          [$other getNet] ne $net && [loads_of [$other getNet]]} {
+        set busy 1
+      }
+    }
+    if {!$busy} {
+      lappend victims $inst
+    }
+  }
+  foreach inst [lsort -unique $victims] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] eq "SIGNAL" && [$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend pending [[$iterm getNet] getName]
+      }
+    }
+    lappend removed [$inst getName]
+    odb::dbInst_destroy $inst
+  }
+  if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    odb::dbNet_destroy $net
+  }
+}
+puts "eco: [llength $removed] start cells removed, their outputs no longer used"
+set removed_file [open $out/eco_removed.txt w]
+puts $removed_file [join [lsort $removed] "\n"]
+close $removed_file
+
+# Placement of the new cells
+# Each new gate starts at the mean position of the registers whose new cones hold it.
+# A new register then goes to the mean of the gates that it feeds, so that a setting
+# that fans out into far logic starts there and not at its source, or else beside its
+# sibling. The gates that feed only new registers go to the mean of their placed
+# neighbours last. The legalizer then finds them free sites nearby while every start
+# cell is locked in place.
+proc place_at_mean {inst others} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach other $others {
+    if {$other eq $inst || [$other getPlacementStatus] eq "NONE"} continue
+    lassign [$other getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  if {$count} {
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $inst setPlacementStatus PLACED
+  }
+  return $count
+}
+proc neighbours {inst {direction any}} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+    if {$direction eq "loads" && ![$iterm isOutputSignal]} continue
+    foreach other [[$iterm getNet] getITerms] {
+      if {$direction ne "loads" || [$other isInputSignal]} {
+        lappend found [$other getInst]
+      }
+    }
+  }
+  return $found
+}
+set unanchored {}
+foreach inst $new_cells {
+  if {![place_at_mean $inst [lmap anchor $anchors_of([$inst getName]) {find_instance $anchor}]]} {
+    lappend unanchored $inst
+  }
+}
+foreach inst $new_registers {
+  set loads [lsearch -all -inline -not -exact [lmap other [neighbours $inst loads] {
+    expr {[lsearch -exact $unanchored $other] < 0 && [lsearch -exact $new_cells $other] >= 0 ? $other : ""}}] ""]
+  if {![place_at_mean $inst $loads]} {
+    place_at_mean $inst [list $sibling_of([$inst getName])]
+  }
+}
+foreach inst $unanchored {
+  if {![place_at_mean $inst [neighbours $inst]]} {
+    puts "eco: [$inst getName] has no placed neighbour"
+    exit 1
+  }
+}
+# Clock, reset, scan enable and chain of each new register
+# Each of the three nets is taken from the nearest pin of the same name whose net comes
+# from the same source as the sibling's through buffers only, a clock gate's clock input
+# counting for the clock. So the new register hangs on a nearby leaf of each tree. In
+# its chain it follows the nearest start register of the same clock.
+proc source_of {net {through_gates 0}} {
+  global sources
+  set key "[$net getName] $through_gates"
+  if {[info exists sources($key)]} {
+    return $sources($key)
+  }
+  set found [$net getName]
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set found [$bterm getName]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    set master [[$driver getMaster] getName]
+    set found "[$driver getName]/[[$iterm getMTerm] getName]"
+    if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+      set found [source_of [[$driver findITerm A] getNet] $through_gates]
+    } elseif {$through_gates && [regexp {^sg13g2_s?lgcp_} $master]} {
+      set found [source_of [[$driver findITerm CLK] getNet] $through_gates]
+    }
+  }
+  set sources($key) $found
+  return $found
+}
+proc nearest_pin {inst pin source {through_gates 0}} {
+  global start_pins_of
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance Inf
+  foreach iterm $start_pins_of($pin) {
+    lassign [[$iterm getInst] getLocation] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$distance < $best_distance && [source_of [$iterm getNet] $through_gates] eq $source} {
+      set best $iterm
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    puts "eco: no $pin pin from $source near [$inst getName]"
+    exit 1
+  }
+  return [list $best [expr {double($best_distance) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
+}
+foreach pin {CLK RESET_B SCE SCD} {
+  set start_pins_of($pin) {}
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} continue
+  foreach pin {CLK RESET_B SCE SCD} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend start_pins_of($pin) $iterm
+    }
+  }
+}
+foreach inst $new_registers {
+  set sibling $sibling_of([$inst getName])
+  foreach pin {CLK RESET_B SCE} {
+    lassign [nearest_pin $inst $pin [source_of [[$sibling findITerm $pin] getNet]]] iterm distance
+    [$inst findITerm $pin] connect [$iterm getNet]
+    puts [format "eco: %s %s from %s, %.0f um away" [$inst getName] $pin [[$iterm getInst] getName] $distance]
+  }
+  set clock [source_of [[$sibling findITerm CLK] getNet] 1]
+  lassign [$inst getLocation] x y
+  set host ""
+  set distance Inf
+  foreach iterm $start_pins_of(SCD) {
+    set other [$iterm getInst]
+    lassign [$other getLocation] other_x other_y
+    set here [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$here < $distance && [source_of [[$other findITerm CLK] getNet] 1] eq $clock} {
+      set host $other
+      set distance $here
+    }
+  }
+  set distance [expr {double($distance) / $dbu}]
+  set host_output [[$host findITerm Q] getNet]
+  foreach iterm [$host_output getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SCD" || ($pin eq "A" && [string match scan_out_buffer_* [[$iterm getInst] getName]])} {
+      $iterm disconnect
+      $iterm connect [[$inst findITerm Q] getNet]
+    }
+  }
+  [$inst findITerm SCD] connect $host_output
+  puts [format "eco: %s follows %s in its chain, %.0f um away" [$inst getName] [$host getName] $distance]
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+
+# Repair
+# Start nets and every start cell but the registers are held, so repair can only size
+# new cells and buffer new nets. The registers stay free because a held cell's input
+# can't take a buffer in front of it, and a register drives no new net. Slew,
+# capacitance and fanout come first, then setup with a margin for the routed wires, then
+# hold at both corners. Setup repair keeps to sizing, pin swaps and buffers, since its
+# other moves rewire a driver's nets, start nets among them.
+# New nets get estimates from placement, and start nets the extracted parasitics of the
+# start database, so that the start paths keep their routed timing. A start net that
+# gained a pin is timed without that pin's wire until it is extracted again.
+estimate_parasitics -placement
+read_spef -corner slow $::env(ECO_START_PARASITICS)_slow.spef
+read_spef -corner fast $::env(ECO_START_PARASITICS)_fast.spef
+report_timing_line "placed, before repair"
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 3
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst findITerm D] eq "NULL"} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if {[dict exists $start_nets [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+repair_design
+report_timing_line "design repaired"
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -sequence "sizeup,swap,buffer"
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+report_timing_line "placed"
+
+# Nets to route again
+# Every net that gained or lost a pin loses its wires, and the incremental global route
+# and the detailed router route it afresh.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set pins [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+  if {[dict exists $start_pins $name] && [dict get $start_pins $name] eq $pins} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    incr added
+  }
+}
+puts "eco: $added cells added, [llength $removed] removed, $rerouted nets routed again"
+global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
+
+# Detailed route, antennas and fill
+set route_arguments [list -output_drc $out/eco_drc.rpt -save_guide_updates -verbose 1]
+detailed_route {*}$route_arguments
+for {set round 0} {$round < 3} {incr round} {
+  if {![repair_antennas sg13g2_antennanp -ratio_margin 20]} break
+  detailed_route {*}$route_arguments
+}
+check_antennas -report_file $out/eco_antennas.rpt
+set markers 0
+if {[file exists $out/eco_drc.rpt]} {
+  set markers [regexp -all -line {^\s*violation type:} [exec cat $out/eco_drc.rpt]]
+}
+puts "eco: $markers detailed-router markers"
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+check_supplies
+
+# Scan chains as stitched, traced from each scan input
+# Chains 0 to 6 are on clk_core and chain 7 on clk_acq, as the place stage built them.
+set chains [open $out/scan_chains.txt w]
+for {set port 0} {$port < 8} {incr port} {
+  set net [[$block findBTerm "scan_in\[$port\]"] getNet]
+  set members {}
+  set clock ""
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} break
+    lappend members [string map {\\ {}} [$next getName]]
+    set net [[$next findITerm Q] getNet]
+  }
+  set root [expr {$port == 7 ? "clk_acq" : "clk_core"}]
+  puts $chains "chain $port $root [llength $members] scan_in\[$port\] scan_out\[$port\]"
+  puts $chains [join $members "\n"]
+  puts "eco: chain $port on $root, [llength $members] registers"
+}
+close $chains
+
+write_db $out/eco.odb
+write_def $out/eco.def

@@ -690,3 +690,12 @@ Memories
      - 5.13 ns
 
 The macros add up to 1.31 mm2. Read data is registered at each macro. The 2048x64 shape of the kit is withdrawn, and the memory list is built from the installed release without it.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 is laid out as a functional ECO on release 1.0's routed database, so that every cell of 1.0 keeps its place. The change needs the input cones of the registers whose next state it alters, copied from a synthesis of the patched RTL: 182 register inputs (the outputs and first delay-line word of the span-1, span-2 and span-4 stages, and the held status word) and five new registers, the two ``INVERSE_SCALE`` bits and one level register in each of the three stages. That synthesis gives 2,080 gates for these cones. The cones that they replace, 1,420 cells of 1.0 with their hold buffers and antenna diodes, drive nothing afterwards and are removed. Repair then buffers the new nets, mostly the level registers' fanout of about 60 loads each, which adds about 120 cells.
+
+The ECO's goals follow from that. At most 2,500 cells are added (2,085 from synthesis, with a fifth more for repair), no start cell moves, and at most 3,000 nets are routed again (the 2,085 new nets, the start nets that gained or lost a pin, and the clock nets beside new cells, which the router would otherwise disturb). Every locked target of release 1.0 holds unchanged, and ``bench_compressed_peak`` of the bench is at least 4,000.
+
+The new registers join the scan chains, each behind the nearest register of its own clock, so the chains of 1.1 are longer than those of 1.0 by the registers that each took. A shift program of 1.0 does not fit 1.1, and the chain order is handed over with 1.1's views.

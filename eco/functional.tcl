@@ -421,6 +421,38 @@ foreach net [$block getNets] {
   }
   incr rerouted
 }
+# Clock nets beside new cells
+# The detailed router moves the wires of neighbouring nets, the clock trunk's too, and a
+# first run left a trunk net open at a buffer's input beside new cells (DRT-0206, a pin
+# not visited). So every clock net with a pin within 10 um of a new cell is routed again
+# as well.
+set bin [expr {20 * $dbu}]
+set reach [expr {10 * $dbu}]
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} continue
+  set box [$inst getBBox]
+  for {set x [expr {([$box xMin] - $reach) / $bin}]} {$x <= ([$box xMax] + $reach) / $bin} {incr x} {
+    for {set y [expr {([$box yMin] - $reach) / $bin}]} {$y <= ([$box yMax] + $reach) / $bin} {incr y} {
+      set near_new($x,$y) 1
+    }
+  }
+}
+set clock_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  if {[$net getSigType] ne "CLOCK" && ![regexp {^(clknet_|clk_core|clk_acq)} [$net getName]]} continue
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    if {[info exists near_new([expr {$x / $bin}],[expr {$y / $bin}])]} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+      incr clock_nets
+      break
+    }
+  }
+}
+puts "eco: $clock_nets clock nets beside new cells routed again"
+
 set added 0
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} {

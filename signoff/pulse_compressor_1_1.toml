@@ -29,10 +29,22 @@ start = "build/pulse_compressor/eco.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "fill is placed again around the new cells, and the replaced logic is removed"
 
-# Goals of the change
+# Goals of the change, sized in the specification's section Release 1.1 ECO
 [[goal]]
 figure = "bench_compressed_peak"
 min = 4000
+
+[[goal]]
+figure = "cells_added"
+max = 2500
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3000
 
 # Modes
 [[mode]]

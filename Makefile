@@ -353,7 +353,7 @@ $(ECO_BUILD)/eco_patch.tcl: $(BUILD)/stamps/eco_patch
 
 # The functional ECO on 1.0's routed database, then its extraction
 ECO_STAGE_ENV := OUT=$(ECO_BUILD) THREADS=$(THREADS)
-$(eval $(call stamp,eco_layout,$(THREADS),flow/common.tcl flow/routing_layers.tcl flow/extract.tcl eco/functional.tcl scripts/spef_opens.py constraints/func.sdc $(BUILD)/eco.odb $(BUILD)/eco_slow.spef $(BUILD)/eco_fast.spef $(ECO_BUILD)/eco_patch.tcl))
+$(eval $(call stamp,eco_layout,$(THREADS),flow/common.tcl flow/routing_layers.tcl flow/extract.tcl eco/functional.tcl eco/scan_chains.tcl scripts/spef_opens.py constraints/func.sdc $(BUILD)/eco.odb $(BUILD)/eco_slow.spef $(BUILD)/eco_fast.spef $(ECO_BUILD)/eco_patch.tcl))
 
 .PHONY: eco-layout eco-gds eco-views eco-check-views eco-signoff-checks
 $(BUILD)/eco_slow.spef $(BUILD)/eco_fast.spef: $(BUILD)/eco.odb ;
@@ -362,6 +362,7 @@ $(ECO_BUILD)/eco.odb: $(BUILD)/stamps/eco_layout
 	ECO_START=$(BUILD)/eco.odb ECO_START_PARASITICS=$(BUILD)/eco ECO_PATCH=$(ECO_BUILD)/eco_patch.tcl $(ECO_STAGE_ENV) \
 	  $(OPENROAD) eco/functional.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco.log
 	python3 eco/frozen_except.py $(ECO_BUILD)/eco_removed.txt $(ECO_BUILD)/frozen_except.toml
+	CHAIN_ODB=$@ $(ECO_STAGE_ENV) $(OPENROAD) eco/scan_chains.tcl 2>&1 | tee $(ECO_BUILD)/logs/scan_chains.log
 	DB=$@ NAME=eco $(ECO_STAGE_ENV) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(ECO_BUILD)/logs/extract_eco.log
 	python3 scripts/spef_opens.py $(ECO_BUILD)/eco_slow.spef
 

@@ -213,3 +213,27 @@ Shift-mode timing
 The Liberty views are written with ``scan_en`` and ``test_mode`` held at 0, so none of their arcs describes shifting. The chip times ``shift`` in an analysis of that mode of its own, with the netlist view, each corner's SPEF view and ``views/pulse_compressor_shift.sdc``. That file runs both clocks at 40 ns and holds ``scan_en`` and ``test_mode`` at 1. The resets then reach their registers straight from the pins, so ``rst_core_n`` becomes a ``clk_core`` input with the 10 ns budget, and ``rst_acq_n`` keeps its 5 ns bound. The scan ports carry the same 10 ns input and output budgets as the other ports in this mode. The budgets count from register clock pins inside the block, which only the netlist resolves, so the file can't be applied to a Liberty model. With budgets of a quarter of the period, timing this mode on the netlist costs only run time.
 
 The memory list names every SRAM shape of the installed release with the number of instances that the block uses (four 1024x64, four 64x64 and one 256x32), and lists the withdrawn 2048x64 shape in a row of its own as left out.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the control register ``INVERSE_SCALE`` (address 0x02, bits 1:0, reset 0), written by the register-write packet like ``GAIN`` and acknowledged by a type 0x6 status word. At 0 the block computes what release 1.0 computes. The specification gives its function (sections Control registers, Butterfly and Reference model) and the settings measured clear of clamps. The host writes it between transmits, and after a link reset writes it again unless its acknowledgement arrived.
+
+1.1 is a functional ECO on 1.0's routed database, and its ports, pin shapes, pin order and outline are those of release 1.0. Sign-off's frozen check holds them to the start database. Its abstract obstructs the whole outline on Metal1 to TopMetal1, so the strip at the east edge that 1.0's abstract left open is closed, and the views check holds the abstract to that. Release 1.1 is not signed off: the figures below come from the ECO run of runs/2026-12-22-eco-1.1.rst, whose setup timing fails at the slow corner.
+
+The five new registers join the scan chains, so 1.1's chains are longer than 1.0's, and a shift program of 1.0 does not fit. The chain order is handed over with the views as ``pulse_compressor_scan_chains.txt``.
+
+.. table:: Scan chains, ECO run of runs/2026-12-22-eco-1.1.rst (not signed off)
+
+   =====  ============  ==========  ==============
+   Chain  Clock         Flip-flops  Against 1.0
+   =====  ============  ==========  ==============
+   0      ``clk_core``  1,197       same
+   1      ``clk_core``  1,196       same
+   2      ``clk_core``  1,199       2 more
+   3      ``clk_core``  1,198       1 more
+   4      ``clk_core``  1,197       same
+   5      ``clk_core``  1,198       2 more
+   6      ``clk_core``  1,197       same
+   7      ``clk_acq``   1,197       same
+   =====  ============  ==========  ==============

@@ -123,7 +123,9 @@ foreach entry $eco_registers {
     puts "eco: no scan twin of $master"
     exit 1
   }
-  set inst [odb::dbInst_create $block $scan_master $name]
+  # Brackets in the name are escaped, as read_verilog stores the start registers' names,
+  # or the extracted parasitics name an instance that timing can't find
+  set inst [odb::dbInst_create $block $scan_master [string map {[ \\[ ] \\]} $name]]
   foreach connection $connections {
     [$inst findITerm [lindex $connection 0]] connect [reference_net {*}[lrange $connection 1 end]]
   }
@@ -480,31 +482,6 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
 check_supplies
-
-# Scan chains as stitched, traced from each scan input
-# Chains 0 to 6 are on clk_core and chain 7 on clk_acq, as the place stage built them.
-set chains [open $out/scan_chains.txt w]
-for {set port 0} {$port < 8} {incr port} {
-  set net [[$block findBTerm "scan_in\[$port\]"] getNet]
-  set members {}
-  set clock ""
-  while {1} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SCD"} {
-        set next [$iterm getInst]
-      }
-    }
-    if {$next eq ""} break
-    lappend members [string map {\\ {}} [$next getName]]
-    set net [[$next findITerm Q] getNet]
-  }
-  set root [expr {$port == 7 ? "clk_acq" : "clk_core"}]
-  puts $chains "chain $port $root [llength $members] scan_in\[$port\] scan_out\[$port\]"
-  puts $chains [join $members "\n"]
-  puts "eco: chain $port on $root, [llength $members] registers"
-}
-close $chains
 
 write_db $out/eco.odb
 write_def $out/eco.def

@@ -146,3 +146,69 @@ brackets as the start registers' names do, since extraction wrote parasitics of 
 ``INVERSE_SCALE`` registers' nets under names that timing could not find. The GDS, the
 picture and the checks below were made from this database by their recipes' commands,
 not by make, because those corrections changed the ECO stage's stamp.
+
+Sign-off of the ECO database
+----------------------------
+
+``signoff run signoff/pulse_compressor_1_1.toml -j 12 --record`` on this database and its
+GDS (commit 869bf46's configuration, the except list with ``FILLER_*``):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 389 s
+   PASS  gatesim      24 of 24 items passed, 620 s
+   PASS  structure    6 of 6 items passed, 117 s
+   PASS  crossings    10 of 10 items passed, 334 s
+   PASS  placement    3 of 3 items passed, 146 s
+   PASS  routing      6 of 6 items passed, 1332 s
+   PASS  lvs          12 of 12 items passed, 2000 s
+   PASS  drc          3 of 3 items passed, 2158 s
+   ERROR power        0 of 1 items passed, 708 s
+           error run: the parasitics do not fit the layout (net u_packet_parser.inverse_scale\[1\]$_DFFE_PN0P_ not found)
+   ERROR ir           0 of 1 items passed, 708 s
+   FAIL  goals        9 of 10 items passed, 0 s
+           fail nets_rerouted: 4467 (at most 3000)
+   SIGNOFF FAIL pulse_compressor_1_1 (not signed off): 23 passed; failed: frozen, power, ir, parasitics, slack, electrical, goals; not applicable: rebuilt, levels, faults, record
+   FAIL  frozen       5 of 6 items passed, 641 s
+           fail listed: 1 frozen.except names that match no change: FILLER_*
+           note: placement: frozen.except allows 1420 changes
+   FAIL  slack        40 of 42 items passed, 317 s
+           fail setup/func/slow_1p08V_125C: -1.8811 ns (at least 0), u_fft_inverse.u_stage_7.full_scale$_DFF_PN0_/Q to u_fft_inverse.real_link[186]$_DFF_PN0_/D; 116 of 19825 endpoints miss, by 76.52 ns in all
+           fail hold/shift/fast_1p32V_m40C: -0.003457 ns (at least 0), rst_core_n to u_core_reset.u_sync.stage1$_DFF_P_/D; 1 of 19798 endpoints miss, by 0.003457 ns in all
+   FAIL  electrical   7 of 19 items passed, 291 s
+           fail fanout/func/slow_1p08V_125C: 5 pins over; worst u_fft_inverse.u_stage_7.second_half$_DFF_PN0_/Q 67 (at most 8)
+           fail capacitance/func/slow_1p08V_125C: 13 pins over; worst u_fft_inverse.u_stage_7.second_half$_DFF_PN0_/Q 400 fF (at most 300)
+   FAIL  parasitics   0 of 3 items passed, 288 s
+           fail slow_1p08V_125C: 8 of 70365 loaded nets have no or partial parasitics (unrouted or open?): u_framer.abort_pending, net16045, net19971, clknet_leaf_49_clk_core_tap_3, eco_net_1866 and 3 more
+
+The equivalence check proves the ECO's netlist equal, register by register, to the
+synthesis of the patched RTL, so the cone comparison missed no changed register and the
+removal took nothing that is still needed. The placement item passes with the 1,420
+removed cells as its only exceptions, so no start cell moved. Each miss is in
+``signoff/pending`` with its cause:
+
+* Setup, above.
+* Hold in shift mode on the reset pin's synchronizer, thinnest already in 1.0 (+8.5 ps).
+  The ECO routed 233 clock nets again and repaired no start path.
+* Fanout and capacitance on start registers' outputs that the new cones load directly.
+  1.0's repair had buffered their old loads, and the ECO holds start nets. The next run
+  puts a new buffer between such a register and its new loads.
+* Parasitics of the two ``INVERSE_SCALE`` registers' nets, whose names the ECO wrote with
+  bare brackets. ``eco/functional.tcl`` now escapes them.
+* Power and IR drop did not run, for the parasitics' naming fault.
+* Nets routed again: sign-off counts 4,467 (cells added 2,205, removed 1,420, moved 0,
+  resized 0), against the ECO's own 2,760, because the router also moved neighbours'
+  wires. The goal of 3,000 was sized on the ECO's count and must be sized again.
+* The except list's ``FILLER_*``, which matched no change. ``eco/frozen_except.py`` no
+  longer writes it.
+
+The project's own checks on this database, by their recipes' commands:
+
+.. code-block:: text
+
+   SCAN PASS 8 chains, 9579 registers
+   XCHECK PASS 419 clk_core and 400 clk_acq edges
+   memory set: PASS, 127 repository files and 149 built files checked
+   check_floorplan: PASS, build/pulse_compressor_1_1/eco.odb
+
+The views of this database were not written, so the views check did not run on 1.1.

@@ -170,3 +170,12 @@ Each run is named by its date and what it tried. Figures are at the slow corner 
      - 0
      - pass (main, front-end and well tables)
      - 1,194,026
+   * - `2026-12-22 release 1.1 ECO <2026-12-22-eco-1.1.rst>`_
+     - a535db5, ``make eco-layout`` on 1.0's rebuilt database
+     - functional ECO routed, sign-off run SIGNOFF FAIL (slack, electrical, parasitics, power, ir, frozen, goals)
+     - -1.881
+     - -76.52
+     - -0.0035 (fast, ``shift``)
+     - 0
+     - pass (main, front-end and well tables)
+     - 1,201,412

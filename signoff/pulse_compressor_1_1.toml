@@ -22,12 +22,12 @@ gds = "$build/views/pulse_compressor.gds"
 extra_rules = false
 
 # The ECO's start: release 1.0's routed database, which make rebuilds from the frozen sources.
-# Its exceptions, in the included list, are the fill and the start cells of the logic that the
-# change replaces, which no longer drive anything once the new cones take their registers.
+# Its exceptions, in the included list, are the start cells of the logic that the change
+# replaces, which no longer drive anything once the new cones take their registers.
 [frozen]
 start = "build/pulse_compressor/eco.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "fill is placed again around the new cells, and the replaced logic is removed"
+reason = "the logic that the change replaces drives nothing and is removed"
 
 # Goals of the change, sized in the specification's section Release 1.1 ECO
 [[goal]]

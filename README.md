@@ -10,7 +10,7 @@ The picture is the final database of the release run (`runs/2026-12-21-release-1
 
 ## Status of release 1.0
 
-Closed: `make release`, run once from a clean checkout of commit 4950d56 as one command at 12 threads, ends `SIGNOFF PASS pulse_compressor: 31 passed; not applicable: frozen, rebuilt, levels` with sign-off's release bars (`--release`), and its figures match the committed record `runs/signoff.csv` (all 19 record items pass). The project's own checks pass on the same database (scan shift simulation, four-state simulation, memory set, floorplan check), and so does the views check (12 of 12 items, models within 4.1 ps of the block's own port timing). `signoff/pending` is empty. The record comes from the clean `make signoff` run of commit 0a05618 (`runs/2026-12-21-clean-signoff.rst`). The flow repeats exactly at a fixed thread count: the release run's final database is byte for byte that of the clean run. Later commits add the memory-set check's test (`make test-memset`) and documents, and change no RTL, constraint, flow script or sign-off input.
+Closed: `make release`, run once from a clean checkout of commit 4950d56 as one command at 12 threads, ends `SIGNOFF PASS pulse_compressor: 31 passed; not applicable: frozen, rebuilt, levels` with sign-off's release bars (`--release`), and its figures match the committed record `runs/signoff.csv` (all 19 record items pass). The project's own checks pass on the same database (scan shift simulation, four-state simulation, memory set, floorplan check), and so does the views check (12 of 12 items, models within 4.1 ps of the block's own port timing). `signoff/pending` holds no row for 1.0. The record comes from the clean `make signoff` run of commit 0a05618 (`runs/2026-12-21-clean-signoff.rst`). The flow repeats exactly at a fixed thread count: the release run's final database is byte for byte that of the clean run. Later commits add the memory-set check's test (`make test-memset`) and documents, and change no RTL, constraint, flow script or sign-off input.
 
 Open, and not part of the sign-off: the kit's extra DRC tables were not run (`decks.extra_rules = false`, which sign-off allows for a design of over 10,000 cells), density and fill were not checked, and the SRAMs are compared as black boxes in DRC and LVS. These are left to the chip (Integration notes, section What the block's sign-off leaves to the chip).
 
@@ -49,17 +49,19 @@ The size is that of the design as built. The kit has no full-adder cell, so the 
 
 The picture is the ECO database of release 1.1 (`runs/2026-12-22-eco-1.1.rst`), with 1.0's cells pale and the 2,253 cells that 1.0's database lacks in black (the new cones of the inverse engine's span-1, span-2 and span-4 stages in the east half, the status path at the south-west, and repair buffers).
 
-Release 1.1 is **not signed off**. Its function is closed: the specification and model give every setting's accuracy and clamps (`make check-model`), and `signoff run signoff/pulse_compressor_1_1.toml --only lock,design,bench,coverage,mutants` passes on the patched sources (`make eco-bench`, also in CI), with `bench_compressed_peak` 5,358 LSB against the goal of 4,000. Its layout is open: the ECO of `runs/2026-12-22-eco-1.1.rst` placed and routed the change on 1.0's database with no router marker and no start cell moved, but setup fails at the slow corner by 1.884 ns on the new carry chains, and the release run `make release-1.1` has not been run. The figures below come from that ECO run, on the sources of commit a535db5.
+Release 1.1 is **not signed off**. Its function is closed: the specification and model give every setting's accuracy and clamps (`make check-model`), and `signoff run signoff/pulse_compressor_1_1.toml --only lock,design,bench,coverage,mutants` passes on the patched sources (`make eco-bench`, also in CI), with `bench_compressed_peak` 5,358 LSB against the goal of 4,000. Its layout is open: the ECO of `runs/2026-12-22-eco-1.1.rst` placed and routed the change on 1.0's database with no router marker and no start cell moved, but setup fails at the slow corner by 1.884 ns on the new carry chains, and the release run `make release-1.1` has not been run. The figures below come from that ECO run, on the sources of commit a535db5, and from `signoff run signoff/pulse_compressor_1_1.toml` on its database, which ends `SIGNOFF FAIL` (23 passed; failed: frozen, power, ir, parasitics, slack, electrical, goals). Every miss stands in `signoff/pending` with its cause.
 
 | Target | Limit | Release 1.1 | Source |
 |---|---|---|---|
 | Compressed peak of a single full-scale chirp A echo, GAIN 5, setting 3 | at least 4,000 LSB | 5,358 LSB (bench), 4,686 to 5,359 LSB over a sweep of 1,025 delays (model) | sign-off bench, `make check-model` |
 | Signal-to-error gain at GAIN 4, best setting over setting 0 | at least 10 dB | +11.6 dB chirp A, +12.7 dB chirp B | `make check-model` |
-| Setting 0 computes as release 1.0 | bit for bit | the 1.0 bench passes on the patched RTL, and the 1.1 bench checks setting 0 against 1.0's expected files | `eco/inverse_scale_rtl.patch` check, `make eco-bench` |
+| Setting 0 computes as release 1.0 | bit for bit | the 1.1 bench checks every run at setting 0 against 1.0's expected files | `make eco-bench` |
 | Mutants, 1.1 sources | sign-off bars | 28 of 30, 19 of 20 | `make eco-bench` |
 | Setup at slow corner, 5% OCV | slack at least 0 | **-1.884 ns**, TNS -77.4 ns, on the new carry chains | extraction of the ECO database |
-| Hold at fast and slow corners | slack at least 0 | +0.025 ns (fast), +0.086 ns (slow), `func` | extraction of the ECO database |
-| Cells added, moved, nets routed again | at most 2,500, 0, 3,000 | 2,205 added (1,420 removed), 0 moved, 2,760 nets | the ECO's own count |
+| Hold at fast and slow corners | slack at least 0 | **-0.0035 ns** (fast, `shift`, rst_core_n synchronizer); +0.025 ns (fast, `func`) | sign-off slack |
+| Cells added, moved, nets routed again | at most 2,500, 0, 3,000 | 2,205 added (1,420 removed), 0 moved, **4,467 nets** | sign-off frozen |
+| Equivalence with the patched RTL's synthesis, gate simulation, LVS, DRC | pass | pass | sign-off equiv, gatesim, lvs, drc |
+| Power and IR drop | IR at most 3% | not run: parasitics of the two new control registers' nets did not fit the layout | sign-off power, ir |
 | Detailed-router markers | 0 | 0 | the ECO's route |
 | Scan chains | 8, shift simulation through every chain | 9,579 registers, 1,196 to 1,199 a chain | `eco/scan_chains.tcl` |
 

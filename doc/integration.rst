@@ -221,7 +221,7 @@ Release 1.1 adds the control register ``INVERSE_SCALE`` (address 0x02, bits 1:0,
 
 1.1 is a functional ECO on 1.0's routed database, and its ports, pin shapes, pin order and outline are those of release 1.0. Sign-off's frozen check holds them to the start database. Its abstract obstructs the whole outline on Metal1 to TopMetal1, so the strip at the east edge that 1.0's abstract left open is closed, and the views check holds the abstract to that. Release 1.1 is not signed off: the figures below come from the ECO run of runs/2026-12-22-eco-1.1.rst, whose setup timing fails at the slow corner.
 
-The five new registers join the scan chains, so 1.1's chains are longer than 1.0's, and a shift program of 1.0 does not fit. The chain order is handed over with the views as ``pulse_compressor_scan_chains.txt``.
+The new registers join the scan chains (five in the ECO run of the table below, eight in the present patch, which adds a rounding-carry register to each unhalved stage, so the lengths below will change with the next ECO run), so 1.1's chains are longer than 1.0's, and a shift program of 1.0 does not fit. The chain order is handed over with the views as ``pulse_compressor_scan_chains.txt``.
 
 .. table:: Scan chains, ECO run of runs/2026-12-22-eco-1.1.rst (not signed off)
 

@@ -241,7 +241,7 @@ Every stage of both engines pairs the value a at position p with the value c at 
      - spans 1, 2 and 4
      - 1/32
 
-The forward engine halves in every stage and scales by 1/256 at every setting. The three stages read decoded levels of the register (span 1 adds without halving when S is not 0, span 2 when S[1] is set, span 4 when S is 3). Each stage holds its level in a register of its own beside the butterfly, loaded in every chain cycle, because the level enters the butterfly's carry chains and the control register sits at the far end of the block. The register changes only while the chain holds no valid frame, and the chain advances hundreds of cycles before the next valid frame reaches the inverse engine, so every valid frame meets the new level. With S above 0, values can clamp in the unhalved butterflies, and every later value of the inverse engine is 2^S times larger than at setting 0, so its rotators clamp more often. The multiplier does not depend on the setting.
+The forward engine halves in every stage and scales by 1/256 at every setting. The three stages read decoded levels of the register (span 1 adds without halving when S is not 0, span 2 when S[1] is set, span 4 when S is 3). Each stage holds its level in a register of its own beside the butterfly, loaded in every chain cycle, because the control register sits at the far end of the block. A second register holds the complement of the level as the rounding carry of the four adders, so that the carry chains start from a register with four loads and not behind the fanout of the 56 output multiplexers, which cost 2 ns in the first ECO layout. The register changes only while the chain holds no valid frame, and the chain advances hundreds of cycles before the next valid frame reaches the inverse engine, so every valid frame meets the new level. With S above 0, values can clamp in the unhalved butterflies, and every later value of the inverse engine is 2^S times larger than at setting 0, so its rotators clamp more often. The multiplier does not depend on the setting.
 
 Rotations
 ~~~~~~~~~
@@ -694,7 +694,7 @@ The macros add up to 1.31 mm2. Read data is registered at each macro. The 2048x6
 Release 1.1 ECO
 ---------------
 
-Release 1.1 is laid out as a functional ECO on release 1.0's routed database, so that every cell of 1.0 keeps its place. The change needs the input cones of the registers whose next state it alters, copied from a synthesis of the patched RTL: 182 register inputs (the outputs and first delay-line word of the span-1, span-2 and span-4 stages, and the held status word) and five new registers, the two ``INVERSE_SCALE`` bits and one level register in each of the three stages. That synthesis gives 2,080 gates for these cones. The cones that they replace, 1,420 cells of 1.0 with their hold buffers and antenna diodes, drive nothing afterwards and are removed. Repair then buffers the new nets, mostly the level registers' fanout of about 60 loads each, which adds about 120 cells.
+Release 1.1 is laid out as a functional ECO on release 1.0's routed database, so that every cell of 1.0 keeps its place. The change needs the input cones of the registers whose next state it alters, copied from a synthesis of the patched RTL: 182 register inputs (the outputs and first delay-line word of the span-1, span-2 and span-4 stages, and the held status word) and eight new registers, the two ``INVERSE_SCALE`` bits and a level register and a rounding-carry register in each of the three stages. That synthesis gives 2,074 gates for these cones (the first ECO layout had 2,080 gates and five registers, before the rounding-carry registers). The cones that they replace, 1,420 cells of 1.0 with their hold buffers and antenna diodes, drive nothing afterwards and are removed. Repair then buffers the new nets, mostly the level registers' fanout of about 60 loads each, which adds about 120 cells.
 
 The ECO's goals follow from that. At most 2,500 cells are added (2,085 from synthesis, with a fifth more for repair), no start cell moves, and at most 3,000 nets are routed again (the 2,085 new nets, the start nets that gained or lost a pin, and the clock nets beside new cells, which the router would otherwise disturb). Every locked target of release 1.0 holds unchanged, and ``bench_compressed_peak`` of the bench is at least 4,000.
 

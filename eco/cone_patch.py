@@ -416,10 +416,14 @@ def main():
     cone = set()
     anchors = {}
     for point in changed:
+        base, pin = point.split("/", 1)
+        # A new register's clock, reset and scan pins join the nets of a start register
+        # nearby in the layout, so only its data cone is copied
+        if base in new_registers and pin != "D":
+            continue
         own = set()
         new.cone(new_points[point], own)
         cone |= own
-        base = point.split("/", 1)[0]
         if base in old.by_base:
             for name in own:
                 anchors.setdefault(name, []).append(old.by_base[base])

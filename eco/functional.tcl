@@ -129,7 +129,7 @@ foreach entry $eco_registers {
   foreach connection $connections {
     [$inst findITerm [lindex $connection 0]] connect [reference_net {*}[lrange $connection 1 end]]
   }
-  set sibling_of($name) [find_instance $sibling_name]
+  set sibling_of([$inst getName]) [find_instance $sibling_name]
   lappend new_registers $inst
 }
 
@@ -261,6 +261,83 @@ foreach inst $unanchored {
     exit 1
   }
 }
+
+# The gates of one stage's adders all start at nearly the same mean, and the legalizer
+# then scattered them in no order, so that each link of a carry chain crossed tens of
+# microns. A few rounds of moving each new gate to the mean of the cells that share its
+# nets, each net weighted by its size, lay every chain out between its registers first.
+proc refine_positions {cells rounds} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    foreach inst $cells {
+      set sum_x 0.0
+      set sum_y 0.0
+      set weight 0.0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+        set others [lsearch -all -inline -not -exact [lmap other [[$iterm getNet] getITerms] {
+          expr {[[$other getInst] getPlacementStatus] eq "NONE" ? "" : [$other getInst]}}] ""]
+        set others [lsearch -all -inline -not -exact $others $inst]
+        if {![llength $others]} continue
+        set share [expr {1.0 / [llength $others]}]
+        foreach other $others {
+          lassign [$other getLocation] x y
+          set sum_x [expr {$sum_x + $share * $x}]
+          set sum_y [expr {$sum_y + $share * $y}]
+          set weight [expr {$weight + $share}]
+        }
+      }
+      if {$weight > 0} {
+        $inst setLocation [expr {round($sum_x / $weight)}] [expr {round($sum_y / $weight)}]
+      }
+    }
+  }
+}
+refine_positions $new_cells 12
+
+# Start nets with new loads
+# Repair holds every start net, so a start net that the new cones load past the fanout
+# limit of 8, or far from its driver, gets a buffer of its own for the new loads, placed
+# among them. Repair can then buffer that net further.
+set reach [expr {100 * $dbu}]
+set split 0
+foreach net [$block getNets] {
+  if {![dict exists $start_nets [$net getName]] || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+  set driver ""
+  set loads 0
+  set new_loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
+      if {![dict exists $before [[$iterm getInst] getName]]} {
+        lappend new_loads $iterm
+      }
+    }
+  }
+  if {$driver eq "" || ![llength $new_loads]} continue
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set far 0
+  foreach iterm $new_loads {
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+      set far 1
+    }
+  }
+  if {$loads <= 8 && !$far} continue
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] eco_split_$split]
+  set output [odb::dbNet_create $block eco_split_net_$split]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  foreach iterm $new_loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  place_at_mean $buffer [lmap iterm $new_loads {$iterm getInst}]
+  lappend new_cells $buffer
+  incr split
+}
+puts "eco: $split start nets give their new loads a buffer"
 # Clock, reset, scan enable and chain of each new register
 # Each of the three nets is taken from the nearest pin of the same name whose net comes
 # from the same source as the sibling's through buffers only, a clock gate's clock input
@@ -394,7 +471,7 @@ foreach net [$block getNets] {
 repair_design
 report_timing_line "design repaired"
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3
-repair_timing -setup -setup_margin 0.2 -repair_tns 100 -sequence "sizeup,swap,buffer"
+repair_timing -setup -setup_margin 0.5 -repair_tns 100 -sequence "sizeup,swap,buffer"
 repair_timing -hold -hold_margin 0.03
 detailed_placement
 foreach inst [$block getInsts] {
@@ -463,6 +540,13 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $added cells added, [llength $removed] removed, $rerouted nets routed again"
 global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
+# Timing on the global route's estimates, for the record only
+if {[catch {estimate_parasitics -global_routing} message]} {
+  puts "eco: no timing at global route: $message"
+} else {
+  report_timing_line "globally routed"
+  report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3
+}
 
 # Detailed route, antennas and fill
 set route_arguments [list -output_drc $out/eco_drc.rpt -save_guide_updates -verbose 1]

@@ -66,11 +66,12 @@ diff -ru a/rtl/fft_butterfly_stage.sv b/rtl/fft_butterfly_stage.sv
    input  logic signed [13:0] in_real,
    input  logic signed [13:0] in_imag,
    output logic signed [13:0] out_real,
-@@ -32,6 +34,21 @@
+@@ -32,6 +34,22 @@
    logic signed [14:0] sum_imag;
    logic signed [14:0] difference_real;
    logic signed [14:0] difference_imag;
 +  logic               full_scale;
++  logic               round_up;
 +  logic signed [14:0] rounding;
 +  logic signed [13:0] result_sum_real;
 +  logic signed [13:0] result_sum_imag;
@@ -88,18 +89,22 @@ diff -ru a/rtl/fft_butterfly_stage.sv b/rtl/fft_butterfly_stage.sv
  
    clock_gate u_gate (
      .clk         (clk),
-@@ -51,15 +68,31 @@
+@@ -51,15 +69,35 @@
  
    assign second_half = position[PHASE_BIT];
  
 -  // Halving butterfly with rounding
-+  // The level of unhalved is held beside the butterfly, since it enters the carry
-+  // chains and comes from the far end of the block. It changes only between frames.
++  // The level of unhalved is held beside the butterfly, since it comes from the far end
++  // of the block. It changes only between frames. Its complement is held a second time
++  // as the rounding carry, so that the four carry chains start from a register of their
++  // own and not behind the fanout tree of the 56 output multiplexers.
 +  always_ff @(posedge chain_clock or negedge rst_n) begin
 +    if (!rst_n) begin
 +      full_scale <= 1'b0;
++      round_up   <= 1'b1;
 +    end else begin
 +      full_scale <= unhalved;
++      round_up   <= !unhalved;
 +    end
 +  end
 +
@@ -110,7 +115,7 @@ diff -ru a/rtl/fft_butterfly_stage.sv b/rtl/fft_butterfly_stage.sv
 -  assign sum_imag        = 15'(held_imag) + 15'(in_imag) + 15'sd1;
 -  assign difference_real = 15'(held_real) - 15'(in_real) + 15'sd1;
 -  assign difference_imag = 15'(held_imag) - 15'(in_imag) + 15'sd1;
-+  assign rounding        = full_scale ? 15'sd0 : 15'sd1;
++  assign rounding        = {14'd0, round_up};
 +  assign sum_real        = 15'(held_real) + 15'(in_real) + rounding;
 +  assign sum_imag        = 15'(held_imag) + 15'(in_imag) + rounding;
 +  assign difference_real = 15'(held_real) - 15'(in_real) + rounding;
@@ -126,7 +131,7 @@ diff -ru a/rtl/fft_butterfly_stage.sv b/rtl/fft_butterfly_stage.sv
  
    // Delay line
    if (SPAN >= 64) begin : g_sram
-@@ -91,8 +124,8 @@
+@@ -91,8 +129,8 @@
        out_real <= '0;
        out_imag <= '0;
      end else if (second_half) begin

@@ -212,3 +212,36 @@ The project's own checks on this database, by their recipes' commands:
    check_floorplan: PASS, build/pulse_compressor_1_1/eco.odb
 
 The views of this database were not written, so the views check did not run on 1.1.
+
+Reading the failing paths
+-------------------------
+
+The routed ECO database was timed again on its extracted parasitics, beside 1.0's.
+
+* Setup. The span-1 stage's adders in 1.0 take 4.5 ns from ``delay_out`` to the next
+  register, with nets of 4 to 16 fF (slack +4.3 ns). The same ripple in the ECO took
+  6.6 ns with nets of 12 to 27 fF, and the level register's fanout tree of five buffers
+  added 2.0 ns in front of it. The gates of one stage all started at nearly the same
+  mean of their registers, so the legalizer scattered them in no order.
+* Hold in shift mode. ``input19037``, the buffer of ``rst_core_n``, had 3 loads in 1.0
+  and 5 in the ECO. The two new loads were a copy of the reset bypass, copied with the
+  new registers' reset cones although the ECO joins the new registers to a start
+  register's reset net, so the copy drove nothing. Its route made the wire to
+  ``u_core_reset.u_sync.stage1`` shorter (data arrival 5.7 ps earlier, fast corner).
+
+Changes after this reading, none of them laid out in this record:
+
+* The RTL patch holds the complement of each stage's level in a second register,
+  ``round_up``, which drives only the four carry inputs. The 1.1 bench, coverage and
+  mutants pass on it (``signoff run signoff/pulse_compressor_1_1.toml --only
+  lock,design,bench,coverage,mutants``: 5 passed, ``bench_compressed_peak=5358``).
+* ``eco/cone_patch.py`` copies only a new register's data cone. On the new patch it lists
+  2,074 gates and 8 registers, and no load on ``rst_core_n``.
+* ``eco/functional.tcl`` moves each new gate a few rounds to the mean of the cells that
+  share its nets before legalization, gives a start net that new loads take past a
+  fanout of 8 or 100 um from its driver a buffer for those loads, repairs setup with a
+  margin of 0.5 ns, and prints timing at global route.
+
+A first ``make eco-layout`` with these changes stopped before placement, on a lookup of
+a new register by its unescaped name; that is corrected, and the layout has not been run
+again.

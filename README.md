@@ -49,7 +49,7 @@ The size is that of the design as built. The kit has no full-adder cell, so the 
 
 The picture is the ECO database of release 1.1 (`runs/2026-12-22-eco-1.1.rst`), with 1.0's cells pale and the 2,253 cells that 1.0's database lacks in black (the new cones of the inverse engine's span-1, span-2 and span-4 stages in the east half, the status path at the south-west, and repair buffers).
 
-Release 1.1 is **not signed off**. Its function is closed: the specification and model give every setting's accuracy and clamps (`make check-model`), and `signoff run signoff/pulse_compressor_1_1.toml --only lock,design,bench,coverage,mutants` passes on the patched sources (`make eco-bench`, also in CI), with `bench_compressed_peak` 5,358 LSB against the goal of 4,000. Its layout is open: the ECO of `runs/2026-12-22-eco-1.1.rst` placed and routed the change on 1.0's database with no router marker and no start cell moved, but setup fails at the slow corner by 1.884 ns on the new carry chains, and the release run `make release-1.1` has not been run. The figures below come from that ECO run, on the sources of commit a535db5, and from `signoff run signoff/pulse_compressor_1_1.toml` on its database, which ends `SIGNOFF FAIL` (23 passed; failed: frozen, power, ir, parasitics, slack, electrical, goals). Every miss stands in `signoff/pending` with its cause.
+Release 1.1 is **not signed off**. Its function is closed: the specification and model give every setting's accuracy and clamps (`make check-model`), and `signoff run signoff/pulse_compressor_1_1.toml --only lock,design,bench,coverage,mutants` passes on the patched sources (`make eco-bench`, also in CI), with `bench_compressed_peak` 5,358 LSB against the goal of 4,000. Its layout is open: the ECO of `runs/2026-12-22-eco-1.1.rst` placed and routed the change on 1.0's database with no router marker and no start cell moved, but setup fails at the slow corner by 1.884 ns on the new carry chains, and the release run `make release-1.1` has not been run. The figures below come from that ECO run, on the sources of commit a535db5, and from `signoff run signoff/pulse_compressor_1_1.toml` on its database, which ends `SIGNOFF FAIL` (23 passed; failed: frozen, power, ir, parasitics, slack, electrical, goals). Every miss stands in `signoff/pending` with its cause. Since that run, the RTL patch gives each unhalved stage's rounding carry a register of its own, the cone comparison copies only the new registers' data cones, and the ECO script orders the new gates before legalization and buffers start nets that the new loads overload. The 1.1 bench passes on the new patch; the layout has not been run with these changes (`runs/2026-12-22-eco-1.1.rst`, section Reading the failing paths).
 
 | Target | Limit | Release 1.1 | Source |
 |---|---|---|---|

@@ -351,17 +351,20 @@ $(ECO_BUILD)/eco_patch.tcl: $(BUILD)/stamps/eco_patch
 	  --liberty $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --declared eco/changed_registers.txt \
 	  2>&1 | tee $(ECO_BUILD)/logs/cone_patch.log
 
-# The functional ECO on 1.0's routed database, then its extraction
+# The functional ECO on 1.0's routed database, setup repair on its extracted parasitics,
+# and the extraction of the result
 ECO_STAGE_ENV := OUT=$(ECO_BUILD) THREADS=$(THREADS)
-$(eval $(call stamp,eco_layout,$(THREADS),flow/common.tcl flow/routing_layers.tcl flow/extract.tcl eco/functional.tcl eco/scan_chains.tcl scripts/spef_opens.py constraints/func.sdc $(BUILD)/eco.odb $(BUILD)/eco_slow.spef $(BUILD)/eco_fast.spef $(ECO_BUILD)/eco_patch.tcl))
+$(eval $(call stamp,eco_layout,$(THREADS),flow/common.tcl flow/routing_layers.tcl flow/extract.tcl eco/common.tcl eco/functional.tcl eco/route.tcl eco/timing.tcl eco/scan_chains.tcl scripts/spef_opens.py constraints/func.sdc $(BUILD)/eco.odb $(ECO_BUILD)/eco_patch.tcl))
 
 .PHONY: eco-layout eco-gds eco-views eco-check-views eco-signoff-checks
-$(BUILD)/eco_slow.spef $(BUILD)/eco_fast.spef: $(BUILD)/eco.odb ;
 eco-layout: $(ECO_BUILD)/eco.odb
 $(ECO_BUILD)/eco.odb: $(BUILD)/stamps/eco_layout
-	ECO_START=$(BUILD)/eco.odb ECO_START_PARASITICS=$(BUILD)/eco ECO_PATCH=$(ECO_BUILD)/eco_patch.tcl $(ECO_STAGE_ENV) \
+	ECO_START=$(BUILD)/eco.odb ECO_PATCH=$(ECO_BUILD)/eco_patch.tcl $(ECO_STAGE_ENV) \
 	  $(OPENROAD) eco/functional.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco.log
 	python3 eco/frozen_except.py $(ECO_BUILD)/eco_removed.txt $(ECO_BUILD)/frozen_except.toml
+	DB=$(ECO_BUILD)/eco_routed.odb NAME=eco_routed $(ECO_STAGE_ENV) $(OPENROAD) flow/extract.tcl 2>&1 | \
+	  tee $(ECO_BUILD)/logs/extract_eco_routed.log
+	$(ECO_STAGE_ENV) $(OPENROAD) eco/timing.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_timing.log
 	CHAIN_ODB=$@ $(ECO_STAGE_ENV) $(OPENROAD) eco/scan_chains.tcl 2>&1 | tee $(ECO_BUILD)/logs/scan_chains.log
 	DB=$@ NAME=eco $(ECO_STAGE_ENV) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(ECO_BUILD)/logs/extract_eco.log
 	python3 scripts/spef_opens.py $(ECO_BUILD)/eco_slow.spef

@@ -20,8 +20,9 @@ No tool computes a functional patch, so ``cone_patch.py`` finds it by comparing 
 1. Every new gate is created with the new netlist's master, and every new register as its scan twin. Each changed register's data input moves to its new cone.
 2. Start cells that no longer drive anything are removed, and in turn the cells that only fed them, with their antenna diodes. ``frozen_except.py`` lists them for sign-off's frozen check, in ``signoff/pulse_compressor_1_1.removed.toml``, and ``make eco-signoff-checks`` fails if a build removes other cells than that list.
 3. Each new gate is placed at the mean position of the registers whose cones hold it, and each new register at the mean of the gates it feeds. A new register takes its clock, reset and scan enable from the nearest pins on the same trees, and joins the scan chain behind the nearest register of its clock. The legalizer places the new cells while every start cell is locked.
-4. Repair holds every start net and every start cell but the registers, so it can only size new cells and buffer new nets. New nets are timed on placement estimates and start nets on 1.0's extracted parasitics.
-5. Nets that gained or lost a pin lose their wires, and an incremental global route and the detailed router route them again. Antennas are repaired and the fill is placed again. ``scan_chains.tcl`` then traces the chains from the scan inputs into ``scan_chains.txt`` and fails unless they hold every scan register.
+4. Repair holds every start net and every start cell but the registers, so it can only size new cells and buffer new nets. Every net is timed on placement estimates. New nets longer than 250 um get buffers, and setup repair only sizes new cells, since its buffer and pin-swap moves stop on a held start net (ODB-0372).
+5. Nets that gained or lost a pin lose their wires, and an incremental global route and the detailed router route them again (``route.tcl``). Antennas are repaired and the fill is placed again.
+6. ``timing.tcl`` times the routed result on its extracted parasitics. On every path within 0.1 ns of failing, each driver whose edge at the slow corner is slower than 0.5 ns gets a buffer beside it, which takes over its loads, and the changed nets are routed again as in step 5. This mends both the new cones' long wires, which placement estimates read about 0.4 ns too fast, and start nets that the router lengthened beside new cells. ``scan_chains.tcl`` then traces the chains from the scan inputs into ``scan_chains.txt`` and fails unless they hold every scan register.
 
 ``make eco-gds`` and ``make eco-views`` stream the GDS and write the hand-off views of the ECO database with 1.0's scripts. ``obstruct_outline.py`` then rewrites the abstract's obstructions as one rectangle over the whole outline on Metal1 to TopMetal1, and the views check holds the 1.1 abstract to that (``--whole-outline``). 1.0's views stay as released.
 

@@ -4,6 +4,7 @@
 # built into the start database, the logic that no longer drives anything is taken out,
 # and only new cells are placed, repaired and routed. Start cells keep their places.
 source flow/common.tcl
+source eco/common.tcl
 
 read_corner_libraries
 read_db $::env(ECO_START)
@@ -14,26 +15,12 @@ read_constraints constraints/func.sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-proc report_timing_line {label} {
-  puts [format "eco: %s, setup WNS %.3f ns TNS %.3f ns (slow), hold WNS %.3f ns (fast) %.3f ns (slow)" \
-    $label [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] \
-    [worst_slack -min -corner fast] [worst_slack -min -corner slow]]
-}
 set dbu [$block getDbUnitsPerMicron]
 source $::env(ECO_PATCH)
 
 # Start state
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-set start_nets [dict create]
-set start_pins [dict create]
-foreach net [$block getNets] {
-  dict set start_nets [$net getName] 1
-  dict set start_pins [$net getName] [lsort [lmap iterm [$net getITerms] {
-    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
-}
+set before [cell_places]
+set start_pins [net_pins]
 
 source flow/routing_layers.tcl
 remove_fillers
@@ -301,7 +288,7 @@ refine_positions $new_cells 12
 set reach [expr {100 * $dbu}]
 set split 0
 foreach net [$block getNets] {
-  if {![dict exists $start_nets [$net getName]] || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+  if {![dict exists $start_pins [$net getName]] || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
   set driver ""
   set loads 0
   set new_loads {}
@@ -447,14 +434,11 @@ detailed_placement
 # new cells and buffer new nets. The registers stay free because a held cell's input
 # can't take a buffer in front of it, and a register drives no new net. Slew,
 # capacitance and fanout come first, then setup with a margin for the routed wires, then
-# hold at both corners. Setup repair keeps to sizing, pin swaps and buffers, since its
-# other moves rewire a driver's nets, start nets among them.
-# New nets get estimates from placement, and start nets the extracted parasitics of the
-# start database, so that the start paths keep their routed timing. A start net that
-# gained a pin is timed without that pin's wire until it is extracted again.
+# hold at both corners.
+# Every net is timed on placement estimates. An earlier run read the start database's
+# extracted parasitics over them, which left every new net without a wire, so repair saw
+# nothing to mend and new gates drove 1,500 um of routed wire unbuffered.
 estimate_parasitics -placement
-read_spef -corner slow $::env(ECO_START_PARASITICS)_slow.spef
-read_spef -corner fast $::env(ECO_START_PARASITICS)_fast.spef
 report_timing_line "placed, before repair"
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 3
@@ -464,14 +448,32 @@ foreach inst [$block getInsts] {
   }
 }
 foreach net [$block getNets] {
-  if {[dict exists $start_nets [$net getName]]} {
+  if {[dict exists $start_pins [$net getName]]} {
     $net setDoNotTouch 1
   }
 }
-repair_design
+# The new cones of the status word span 1,500 um from the link reset register, and
+# repair without a wire-length bound left their gates driving up to 150 fF each. New
+# nets longer than 250 um get buffers along them.
+repair_design -max_wire_length 250
 report_timing_line "design repaired"
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3
-repair_timing -setup -setup_margin 0.5 -repair_tns 100 -sequence "sizeup,swap,buffer"
+
+# Setup repair only sizes new cells. On placement estimates some start paths fall within
+# the margin, and its buffer move then disconnected a load of a held start net
+# (ODB-0372), as a pin swap would, so buffering is left to repair_design. The start
+# registers are held for this step too, so that none is resized.
+set start_registers {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend start_registers $inst
+  }
+}
+repair_timing -setup -setup_margin 0.5 -repair_tns 100 -sequence "sizeup"
+foreach inst $start_registers {
+  $inst setDoNotTouch 0
+}
 repair_timing -hold -hold_margin 0.03
 detailed_placement
 foreach inst [$block getInsts] {
@@ -485,87 +487,14 @@ foreach inst $locked {
 }
 report_timing_line "placed"
 
-# Nets to route again
-# Every net that gained or lost a pin loses its wires, and the incremental global route
-# and the detailed router route it afresh.
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  set pins [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
-  if {[dict exists $start_pins $name] && [dict get $start_pins $name] eq $pins} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
-}
-# Clock nets beside new cells
-# The detailed router moves the wires of neighbouring nets, the clock trunk's too, and a
-# first run left a trunk net open at a buffer's input beside new cells (DRT-0206, a pin
-# not visited). So every clock net with a pin within 10 um of a new cell is routed again
-# as well.
-set bin [expr {20 * $dbu}]
-set reach [expr {10 * $dbu}]
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} continue
-  set box [$inst getBBox]
-  for {set x [expr {([$box xMin] - $reach) / $bin}]} {$x <= ([$box xMax] + $reach) / $bin} {incr x} {
-    for {set y [expr {([$box yMin] - $reach) / $bin}]} {$y <= ([$box yMax] + $reach) / $bin} {incr y} {
-      set near_new($x,$y) 1
-    }
-  }
-}
-set clock_nets 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  if {[$net getSigType] ne "CLOCK" && ![regexp {^(clknet_|clk_core|clk_acq)} [$net getName]]} continue
-  foreach iterm [$net getITerms] {
-    lassign [[$iterm getInst] getLocation] x y
-    if {[info exists near_new([expr {$x / $bin}],[expr {$y / $bin}])]} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-      incr clock_nets
-      break
-    }
-  }
-}
-puts "eco: $clock_nets clock nets beside new cells routed again"
-
 set added 0
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} {
     incr added
   }
 }
-puts "eco: $added cells added, [llength $removed] removed, $rerouted nets routed again"
-global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
-# Timing on the global route's estimates, for the record only
-if {[catch {estimate_parasitics -global_routing} message]} {
-  puts "eco: no timing at global route: $message"
-} else {
-  report_timing_line "globally routed"
-  report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3
-}
+puts "eco: $added cells added, [llength $removed] removed"
+set route_name functional
+source eco/route.tcl
 
-# Detailed route, antennas and fill
-set route_arguments [list -output_drc $out/eco_drc.rpt -save_guide_updates -verbose 1]
-detailed_route {*}$route_arguments
-for {set round 0} {$round < 3} {incr round} {
-  if {![repair_antennas sg13g2_antennanp -ratio_margin 20]} break
-  detailed_route {*}$route_arguments
-}
-check_antennas -report_file $out/eco_antennas.rpt
-set markers 0
-if {[file exists $out/eco_drc.rpt]} {
-  set markers [regexp -all -line {^\s*violation type:} [exec cat $out/eco_drc.rpt]]
-}
-puts "eco: $markers detailed-router markers"
-
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-check_placement -verbose
-global_connect
-check_supplies
-
-write_db $out/eco.odb
-write_def $out/eco.def
+write_db $out/eco_routed.odb

@@ -219,11 +219,11 @@ Release 1.1
 
 Release 1.1 adds the control register ``INVERSE_SCALE`` (address 0x02, bits 1:0, reset 0), written by the register-write packet like ``GAIN`` and acknowledged by a type 0x6 status word. At 0 the block computes what release 1.0 computes. The specification gives its function (sections Control registers, Butterfly and Reference model) and the settings measured clear of clamps. The host writes it between transmits, and after a link reset writes it again unless its acknowledgement arrived.
 
-1.1 is a functional ECO on 1.0's routed database, and its ports, pin shapes, pin order and outline are those of release 1.0. Sign-off's frozen check holds them to the start database. Its abstract obstructs the whole outline on Metal1 to TopMetal1, so the strip at the east edge that 1.0's abstract left open is closed, and the views check holds the abstract to that. Release 1.1 is not signed off: the figures below come from the ECO run of runs/2026-12-22-eco-1.1.rst, whose setup timing fails at the slow corner.
+1.1 is a functional ECO on 1.0's routed database, and its ports, pin shapes, pin order and outline are those of release 1.0. Sign-off's frozen check holds them to the start database. Its abstract obstructs the whole outline on Metal1 to TopMetal1, so the strip at the east edge that 1.0's abstract left open is closed, and the views check holds the abstract to that. Release 1.1 is not signed off until its release run has passed. The figures below come from the ECO database of runs/2026-12-22-eco-1.1-timing.rst.
 
-The new registers join the scan chains (five in the ECO run of the table below, eight in the present patch, which adds a rounding-carry register to each unhalved stage, so the lengths below will change with the next ECO run), so 1.1's chains are longer than 1.0's, and a shift program of 1.0 does not fit. The chain order is handed over with the views as ``pulse_compressor_scan_chains.txt``.
+The eight new registers join the scan chains, so 1.1's chains are longer than 1.0's, and a shift program of 1.0 does not fit. The chain order is handed over with the views as ``pulse_compressor_scan_chains.txt``.
 
-.. table:: Scan chains, ECO run of runs/2026-12-22-eco-1.1.rst (not signed off)
+.. table:: Scan chains, ECO database of runs/2026-12-22-eco-1.1-timing.rst
 
    =====  ============  ==========  ==============
    Chain  Clock         Flip-flops  Against 1.0
@@ -231,9 +231,9 @@ The new registers join the scan chains (five in the ECO run of the table below, 
    0      ``clk_core``  1,197       same
    1      ``clk_core``  1,196       same
    2      ``clk_core``  1,199       2 more
-   3      ``clk_core``  1,198       1 more
+   3      ``clk_core``  1,199       2 more
    4      ``clk_core``  1,197       same
-   5      ``clk_core``  1,198       2 more
+   5      ``clk_core``  1,200       4 more
    6      ``clk_core``  1,197       same
    7      ``clk_acq``   1,197       same
    =====  ============  ==========  ==============

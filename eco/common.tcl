@@ -21,3 +21,15 @@ proc net_pins {} {
   }
   return $found
 }
+
+# Start cells locked in place, so that legalization moves only new cells
+proc lock_start_cells {before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}

@@ -328,8 +328,9 @@ puts "eco: $split start nets give their new loads a buffer"
 # Clock, reset, scan enable and chain of each new register
 # Each of the three nets is taken from the nearest pin of the same name whose net comes
 # from the same source as the sibling's through buffers only, a clock gate's clock input
-# counting for the clock. So the new register hangs on a nearby leaf of each tree. In
-# its chain it follows the nearest start register of the same clock.
+# counting for the clock, and has fewer than 8 loads. So the new register hangs on a
+# nearby leaf of each tree without breaking the fanout limit. In its chain it follows
+# the nearest start register of the same clock.
 proc source_of {net {through_gates 0}} {
   global sources
   set key "[$net getName] $through_gates"
@@ -364,7 +365,8 @@ proc nearest_pin {inst pin source {through_gates 0}} {
   foreach iterm $start_pins_of($pin) {
     lassign [[$iterm getInst] getLocation] other_x other_y
     set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-    if {$distance < $best_distance && [source_of [$iterm getNet] $through_gates] eq $source} {
+    if {$distance < $best_distance && [loads_of [$iterm getNet]] < 8 &&
+        [source_of [$iterm getNet] $through_gates] eq $source} {
       set best $iterm
       set best_distance $distance
     }
@@ -420,13 +422,7 @@ foreach inst $new_registers {
   puts [format "eco: %s follows %s in its chain, %.0f um away" [$inst getName] [$host getName] $distance]
 }
 
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+set locked [lock_start_cells $before]
 detailed_placement
 
 # Repair

@@ -71,13 +71,7 @@ if {[dict size $drivers]} {
   }
 
   # Only the new buffers move in legalization
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
+  set locked [lock_start_cells $before]
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED

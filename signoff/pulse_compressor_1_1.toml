@@ -42,9 +42,11 @@ max = 2500
 figure = "cells_moved"
 max = 0
 
+# The ECO routes about 3,100 nets again itself, and the detailed router moves the wires of
+# about half as many neighbours around them, which sign-off counts too
 [[goal]]
 figure = "nets_rerouted"
-max = 3000
+max = 5500
 
 # Modes
 [[mode]]

@@ -284,20 +284,23 @@ refine_positions $new_cells 12
 # Start nets with new loads
 # Repair holds every start net, so a start net that the new cones load past the fanout
 # limit of 8, or far from its driver, gets a buffer of its own for the new loads, placed
-# among them. Repair can then buffer that net further.
+# among them. Repair can then buffer that net further. Where the start loads alone
+# already fill the limit, the buffer also takes the start loads farthest from the
+# driver, so that the start net keeps 8 loads with the buffer.
 set reach [expr {100 * $dbu}]
 set split 0
 foreach net [$block getNets] {
   if {![dict exists $start_pins [$net getName]] || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
   set driver ""
-  set loads 0
+  set old_loads {}
   set new_loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
-    } elseif {[$iterm isInputSignal]} {
-      incr loads
-      if {![dict exists $before [[$iterm getInst] getName]]} {
+    } elseif {[$iterm isInputSignal] && ![is_diode $iterm]} {
+      if {[dict exists $before [[$iterm getInst] getName]]} {
+        lappend old_loads $iterm
+      } else {
         lappend new_loads $iterm
       }
     }
@@ -311,16 +314,26 @@ foreach net [$block getNets] {
       set far 1
     }
   }
-  if {$loads <= 8 && !$far} continue
+  if {[llength $old_loads] + [llength $new_loads] + [llength [$net getBTerms]] <= 8 && !$far} continue
+  set moved $new_loads
+  set excess [expr {[llength $old_loads] + [llength [$net getBTerms]] - 7}]
+  if {$excess > 0} {
+    set by_distance [lsort -integer -decreasing -index 0 [lmap iterm $old_loads {
+      lassign [[$iterm getInst] getLocation] x y
+      list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm}]]
+    foreach entry [lrange $by_distance 0 [expr {$excess - 1}]] {
+      lappend moved [lindex $entry 1]
+    }
+  }
   set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] eco_split_$split]
   set output [odb::dbNet_create $block eco_split_net_$split]
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $output
-  foreach iterm $new_loads {
+  foreach iterm $moved {
     $iterm disconnect
     $iterm connect $output
   }
-  place_at_mean $buffer [lmap iterm $new_loads {$iterm getInst}]
+  place_at_mean $buffer [lmap iterm $moved {$iterm getInst}]
   lappend new_cells $buffer
   incr split
 }

@@ -245,3 +245,6 @@ Changes after this reading, none of them laid out in this record:
 A first ``make eco-layout`` with these changes stopped before placement, on a lookup of
 a new register by its unescaped name; that is corrected, and the layout has not been run
 again.
+
+These changes were laid out afterwards, with further fixes, in
+``2026-12-22-eco-1.1-timing.rst``.

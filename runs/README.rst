@@ -3,7 +3,7 @@ Runs
 
 Each run is named by its date and what it tried. Figures are at the slow corner (1.08 V, 125 C) with 5% OCV derates and 0.3 ns of setup uncertainty, from the flow's own timing report, with ideal clocks before the tree. Area is standard-cell area without the macros.
 
-``signoff.csv`` holds the figures of the last whole sign-off run with ``--record`` (the second build of ``2026-12-21-clean-signoff.rst``). The release run (``2026-12-21-release-1.0.rst``) compared its figures with it, and all 19 items of that comparison passed. It is generated: ``signoff run signoff/pulse_compressor.toml --record`` writes it, and ``make signoff`` runs that command.
+``signoff.csv`` holds the figures of the last whole sign-off run with ``--record`` of each configuration: for ``pulse_compressor`` the second build of ``2026-12-21-clean-signoff.rst``, and for ``pulse_compressor_1_1`` run 6 of ``2026-12-22-eco-1.1-timing.rst``. The release run (``2026-12-21-release-1.0.rst``) compared its figures with it, and all 19 items of that comparison passed. It is generated: ``signoff run signoff/pulse_compressor.toml --record`` writes it, and ``make signoff`` runs that command.
 
 .. list-table::
    :header-rows: 1
@@ -179,3 +179,48 @@ Each run is named by its date and what it tried. Figures are at the slow corner 
      - 0
      - pass (main, front-end and well tables)
      - 1,201,412
+   * - `2026-12-22 release 1.1 ECO timing <2026-12-22-eco-1.1-timing.rst>`_, run 1
+     - 66c4402, ``make eco-layout`` on 1.0 rebuilt on a new machine
+     - functional ECO routed and extracted
+     - -0.530
+     - -1.985
+     - +0.027 (fast)
+     - 0
+     - 0 router markers, 0 open nets
+     - not read
+   * - `2026-12-22 release 1.1 ECO timing <2026-12-22-eco-1.1-timing.rst>`_, run 3
+     - new nets on placement estimates, sizing only, new nets over 250 um buffered
+     - functional ECO routed and extracted
+     - -0.213
+     - -0.296
+     - +0.031 (fast)
+     - 0
+     - 0 router markers, 0 open nets
+     - not read
+   * - `2026-12-22 release 1.1 ECO timing <2026-12-22-eco-1.1-timing.rst>`_, post-route stage
+     - 1544ed2, ``make eco-signoff-checks``
+     - whole sign-off run, SIGNOFF FAIL (stale pending rows, fanout 9 on three start buffers, 4,625 nets routed again against 3,000)
+     - +0.218
+     - 0
+     - +0.008 (fast, ``shift``)
+     - 0
+     - pass (main, front-end and well tables)
+     - 1,203,098
+   * - `2026-12-22 release 1.1 ECO timing <2026-12-22-eco-1.1-timing.rst>`_, run 5
+     - 7fa0717, ``make eco-signoff-checks`` in a second checkout
+     - whole sign-off run, SIGNOFF FAIL (fanout 9 on one start register)
+     - +0.167
+     - 0
+     - +0.010 (fast, ``shift``)
+     - 0
+     - pass (main, front-end and well tables)
+     - 1,203,118
+   * - `2026-12-22 release 1.1 ECO timing <2026-12-22-eco-1.1-timing.rst>`_, run 6
+     - 821a779, ``make eco-signoff-checks``
+     - whole sign-off run, SIGNOFF PASS, own checks and views check pass (not the release run)
+     - +0.099
+     - 0
+     - +0.009 (fast, ``shift``)
+     - 0
+     - pass (main, front-end and well tables)
+     - 1,203,032

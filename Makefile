@@ -41,10 +41,10 @@ $(eval $(call stamp,cts,$(THREADS),flow/common.tcl flow/cts.tcl constraints/func
 $(eval $(call stamp,route,$(THREADS),flow/common.tcl flow/routing_layers.tcl flow/route.tcl constraints/func.sdc $(BUILD)/cts.odb))
 $(eval $(call stamp,eco,$(THREADS),flow/common.tcl flow/routing_layers.tcl flow/extract.tcl flow/eco.tcl flow/eco_reroute.tcl scripts/spef_opens.py constraints/func.sdc $(BUILD)/final.odb))
 $(eval $(call stamp,gds,,scripts/stream_gds.py $(BUILD)/eco.odb))
-$(eval $(call stamp,views,$(THREADS),flow/common.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc flow/withdrawn_memories.txt $(KIT)/memories.txt $(BUILD)/eco.odb))
+$(eval $(call stamp,views,$(THREADS),flow/common.tcl flow/views.tcl flow/obstruct_outline.py constraints/func.sdc constraints/shift.sdc flow/withdrawn_memories.txt $(KIT)/memories.txt $(BUILD)/eco.odb))
 
 # Stages
-.PHONY: all kit memcheck synth floorplan pdn place cts route eco gds views check-views test-views power-sources picture check-floorplan ci-flow clean FORCE
+.PHONY: all kit memcheck synth floorplan pdn place cts route eco gds views check-views test-views power-sources picture final-picture check-floorplan ci-flow clean FORCE
 
 all: place
 
@@ -76,6 +76,12 @@ $(BUILD)/place.odb: $(BUILD)/stamps/place
 picture: $(BUILD)/place.png
 $(BUILD)/place.png: $(BUILD)/place.odb scripts/layout_picture.py
 	openroad -python scripts/layout_picture.py $(BUILD)/place.odb $@ 2>&1 | tee $(BUILD)/logs/picture.log
+	test -s $@
+
+# The README's picture, of the final database
+final-picture: $(BUILD)/eco.png
+$(BUILD)/eco.png: $(BUILD)/eco.odb scripts/layout_picture.py
+	openroad -python scripts/layout_picture.py $(BUILD)/eco.odb $@ 2>&1 | tee $(BUILD)/logs/final_picture.log
 	test -s $@
 
 cts: $(BUILD)/cts.odb
@@ -124,11 +130,14 @@ $(BUILD)/views/pulse_compressor.lef: $(BUILD)/stamps/views
 	  MODE=$$mode $(STAGE_ENV) $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_$$mode.log; \
 	done
 	$(STAGE_ENV) $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views.log
+	python3 flow/obstruct_outline.py $@
+	cp $(BUILD)/scan_chains.txt $(BUILD)/views/pulse_compressor_scan_chains.txt
 
 # The views against each other, and each corner's timing model against the block's own
 # timing of the same ports
 check-views:
-	python3 scripts/check_views.py --build $(BUILD) --kit $(KIT) 2>&1 | tee $(BUILD)/logs/check_views.log
+	python3 scripts/check_views.py --build $(BUILD) --kit $(KIT) --whole-outline 2>&1 | \
+	  tee $(BUILD)/logs/check_views.log
 
 # The views check fails on each bad input of tests/cases, and passes the stub block they
 # are derived from. The list with a withdrawn shape is made here from the withdrawn list,
@@ -199,7 +208,7 @@ ci-flow: memcheck
 	scripts/check_memory_set.sh
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD) $(KIT)
+	rm -rf $(BUILD) $(KIT)
 
 # Verification
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
@@ -234,10 +243,7 @@ SIGNOFF_RECORD ?= --record
 .PHONY: signoff signoff-checks release
 signoff:
 	$(MAKE) clean
-	status=0; \
-	$(MAKE) signoff-checks || status=1; \
-	$(MAKE) eco-signoff-checks || status=1; \
-	exit $$status
+	$(MAKE) signoff-checks
 
 # Release: the same from a clean build, with sign-off's release bars. A release run
 # compares its figures with the committed runs/signoff.csv and may not write it, so the
@@ -306,127 +312,5 @@ ci:
 	$(MAKE) test-views
 	$(MAKE) check-model
 	$(MAKE) bench
-	$(MAKE) eco-bench
 	$(MAKE) ci-flow
 	$(MAKE) early
-
-# Release 1.1
-# The inverse-engine scaling of 1.1 is a functional ECO on 1.0's routed database. Its RTL
-# and bench are 1.0's with the patches in eco/ applied to a copy, so that make still
-# rebuilds 1.0 from the committed sources.
-ECO_BUILD := build/$(DESIGN)_1_1
-ECO_SOURCE := $(ECO_BUILD)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
-ECO_CONFIG := signoff/$(DESIGN)_1_1.toml
-
-.PHONY: eco-source eco-synth eco-bench
-
-$(eval $(call stamp,eco_source,,$(ECO_PATCHES) $(RTL_FILES) tb/pulse_compressor_tb.sv))
-$(eval $(call stamp,eco_synth,$(TWIDDLE_WIDTH) $(CLOCK_PERIOD) $(ECO_RTL_FILES),flow/synth.tcl flow/buffers.v $(ECO_RTL_FILES) $(KIT)/memories.txt $(KIT)/macros.txt))
-
-eco-source: $(ECO_SOURCE)/applied
-$(ECO_SOURCE)/applied: $(BUILD)/stamps/eco_source
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE) <$$patch; done
-	touch $@
-$(ECO_RTL_FILES) $(ECO_SOURCE)/tb/pulse_compressor_tb.sv: $(ECO_SOURCE)/applied ;
-
-eco-synth: $(ECO_BUILD)/synth.v
-$(ECO_BUILD)/synth.v: $(BUILD)/stamps/eco_synth
-	mkdir -p $(ECO_BUILD)/logs
-	TOP=$(DESIGN) OUT=$(ECO_BUILD) TWIDDLE_WIDTH=$(TWIDDLE_WIDTH) CLOCK_PERIOD=$(CLOCK_PERIOD) \
-	  RTL_FILES="$(ECO_RTL_FILES)" yosys -q -l $(ECO_BUILD)/logs/synth.log -c flow/synth.tcl
-	cat $(ECO_BUILD)/synth_cells.rpt
-
-eco-bench: eco-source
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
-
-# The cones that the change alters, found by comparing the two syntheses
-$(eval $(call stamp,eco_patch,,eco/cone_patch.py eco/changed_registers.txt $(BUILD)/synth.v $(ECO_BUILD)/synth.v))
-$(ECO_BUILD)/eco_patch.tcl: $(BUILD)/stamps/eco_patch
-	python3 eco/cone_patch.py $(BUILD)/synth.v $(ECO_BUILD)/synth.v $@ \
-	  --liberty $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --declared eco/changed_registers.txt \
-	  2>&1 | tee $(ECO_BUILD)/logs/cone_patch.log
-
-# The functional ECO on 1.0's routed database, setup repair on its extracted parasitics,
-# and the extraction of the result
-ECO_STAGE_ENV := OUT=$(ECO_BUILD) THREADS=$(THREADS)
-$(eval $(call stamp,eco_layout,$(THREADS),flow/common.tcl flow/routing_layers.tcl flow/extract.tcl eco/common.tcl eco/functional.tcl eco/route.tcl eco/timing.tcl eco/scan_chains.tcl scripts/spef_opens.py constraints/func.sdc $(BUILD)/eco.odb $(ECO_BUILD)/eco_patch.tcl))
-
-.PHONY: eco-layout eco-gds eco-views eco-check-views eco-signoff-checks
-eco-layout: $(ECO_BUILD)/eco.odb
-$(ECO_BUILD)/eco.odb: $(BUILD)/stamps/eco_layout
-	ECO_START=$(BUILD)/eco.odb ECO_PATCH=$(ECO_BUILD)/eco_patch.tcl $(ECO_STAGE_ENV) \
-	  $(OPENROAD) eco/functional.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco.log
-	python3 eco/frozen_except.py $(ECO_BUILD)/eco_removed.txt $(ECO_BUILD)/frozen_except.toml
-	DB=$(ECO_BUILD)/eco_routed.odb NAME=eco_routed $(ECO_STAGE_ENV) $(OPENROAD) flow/extract.tcl 2>&1 | \
-	  tee $(ECO_BUILD)/logs/extract_eco_routed.log
-	$(ECO_STAGE_ENV) $(OPENROAD) eco/timing.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_timing.log
-	CHAIN_ODB=$@ $(ECO_STAGE_ENV) $(OPENROAD) eco/scan_chains.tcl 2>&1 | tee $(ECO_BUILD)/logs/scan_chains.log
-	DB=$@ NAME=eco $(ECO_STAGE_ENV) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(ECO_BUILD)/logs/extract_eco.log
-	python3 scripts/spef_opens.py $(ECO_BUILD)/eco_slow.spef
-
-$(eval $(call stamp,eco_gds,,scripts/stream_gds.py $(ECO_BUILD)/eco.odb))
-eco-gds: $(ECO_BUILD)/views/pulse_compressor.gds
-$(ECO_BUILD)/views/pulse_compressor.gds: $(BUILD)/stamps/eco_gds
-	mkdir -p $(@D)
-	DEF=$(ECO_BUILD)/eco.def GDS=$@ klayout -b -r scripts/stream_gds.py 2>&1 | tee $(ECO_BUILD)/logs/gds.log
-	test -s $@
-
-# Views of the ECO database, as 1.0's, with the abstract obstructed over the whole outline
-$(eval $(call stamp,eco_views,$(THREADS),flow/common.tcl flow/views.tcl eco/obstruct_outline.py constraints/func.sdc constraints/shift.sdc flow/withdrawn_memories.txt $(KIT)/memories.txt $(ECO_BUILD)/eco.odb))
-eco-views: $(ECO_BUILD)/views/pulse_compressor.lef
-$(ECO_BUILD)/views/pulse_compressor.lef: $(BUILD)/stamps/eco_views
-	rm -f $(ECO_BUILD)/views/pulse_compressor.sdc
-	for corner in slow typ fast; do \
-	  CORNER=$$corner $(ECO_STAGE_ENV) $(OPENROAD) flow/views.tcl 2>&1 | tee $(ECO_BUILD)/logs/views_$$corner.log; \
-	done
-	for mode in func shift; do \
-	  MODE=$$mode $(ECO_STAGE_ENV) $(OPENROAD) flow/views.tcl 2>&1 | tee $(ECO_BUILD)/logs/views_$$mode.log; \
-	done
-	$(ECO_STAGE_ENV) $(OPENROAD) flow/views.tcl 2>&1 | tee $(ECO_BUILD)/logs/views.log
-	python3 eco/obstruct_outline.py $@
-	cp $(ECO_BUILD)/scan_chains.txt $(ECO_BUILD)/views/pulse_compressor_scan_chains.txt
-
-eco-check-views:
-	python3 scripts/check_views.py --build $(ECO_BUILD) --kit $(KIT) --whole-outline 2>&1 | \
-	  tee $(ECO_BUILD)/logs/check_views.log
-
-# Sign-off of 1.1, and the project's own checks on its database
-eco-signoff-checks:
-	$(MAKE) eco-gds eco-views
-	status=0; \
-	cmp $(ECO_BUILD)/frozen_except.toml $(ECO_CONFIG:.toml=.removed.toml) || \
-	  { echo "signoff: the ECO removed other cells than $(ECO_CONFIG:.toml=.removed.toml) lists"; status=1; }; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) || status=1; \
-	BUILD=$(ECO_BUILD) scripts/scan_shift_sim.sh $(ECO_BUILD)/eco.odb || status=1; \
-	RTL=$(ECO_SOURCE)/rtl WORK=$(ECO_BUILD)/xcheck scripts/x_check.sh || status=1; \
-	scripts/check_memory_set.sh || status=1; \
-	CLOCK_ODB=$(ECO_BUILD)/eco.odb $(ECO_STAGE_ENV) $(OPENROAD) scripts/clock_report.tcl \
-	  2>&1 | tee $(ECO_BUILD)/logs/clock_report.log || status=1; \
-	CHECK_ODB=$(ECO_BUILD)/eco.odb $(ECO_STAGE_ENV) $(OPENROAD) scripts/check_floorplan.tcl \
-	  2>&1 | tee $(ECO_BUILD)/logs/check_floorplan_final.log || status=1; \
-	$(MAKE) eco-check-views || status=1; \
-	exit $$status
-
-# Release 1.1: what make signoff does, then 1.1's sign-off once more with the release
-# bars, against the record that the first run wrote
-.PHONY: release-1.1
-release-1.1:
-	$(MAKE) clean
-	status=0; \
-	$(MAKE) signoff-checks || status=1; \
-	$(MAKE) eco-signoff-checks || status=1; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --release || status=1; \
-	exit $$status
-
-# Layout picture of the ECO database, the new cells in black
-.PHONY: eco-picture
-eco-picture: $(ECO_BUILD)/eco.png
-$(ECO_BUILD)/eco.png: $(ECO_BUILD)/eco.odb $(BUILD)/eco.odb scripts/layout_picture.py
-	openroad -python scripts/layout_picture.py $(ECO_BUILD)/eco.odb $@ 1200 $(BUILD)/eco.odb 2>&1 | \
-	  tee $(ECO_BUILD)/logs/picture.log
-	test -s $@

@@ -71,16 +71,18 @@
     "plusargs": [
       "+test=workload",
       "+test=read_rate",
-      "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
+      "+test=stalls +seed=1 +scale=3",
+      "+test=stalls +seed=2 +scale=2",
       "+test=slow_reader",
       "+test=chirp_reload",
       "+test=core_reset",
       "+test=link_reset",
       "+test=malformed",
-      "+test=late_capture",
+      "+test=late_capture +scale=1",
       "+test=conflicts",
-      "+test=chirp_reset"
+      "+test=chirp_reset",
+      "+test=status_rhythm",
+      "+test=skipped_packets"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,7 +1,18 @@
 Release 1.1: inverse-engine scaling
 ===================================
 
-Release 1.1 adds ``INVERSE_SCALE`` (register 0x02), which lets the inverse engine's first one to three stages add without halving. It is built as a functional ECO on release 1.0's routed database, so 1.0's RTL, bench, constraints and flow scripts stay as they are and make still rebuilds 1.0 byte for byte. The function is specified in the specification, sections Control registers, Butterfly and Reference model.
+Release 1.1 adds ``INVERSE_SCALE`` (register 0x02), which lets the inverse engine's first one to three stages add without halving. It was built as a functional ECO on release 1.0's routed database, so 1.0's RTL, bench, constraints and flow scripts stayed as they were and make rebuilt 1.0 byte for byte.
+
+The files in this folder are that ECO. They run at commit 40fc025, where ``rtl/`` and ``tb/`` are release 1.0's and the Makefile has the ``eco-*`` targets and ``release-1.1``, with the sign-off configuration ``signoff/pulse_compressor_1_1.toml`` and its list of removed cells. Later commits carry the change in ``rtl/`` and ``tb/`` themselves and lay the design out by the whole flow, so the patches no longer apply and nothing in the build or in continuous integration uses these files. ``obstruct_outline.py`` became a step of the views, ``flow/obstruct_outline.py``.
+
+Goals
+-----
+
+Release 1.1 is laid out as a functional ECO on release 1.0's routed database, so that every cell of 1.0 keeps its place. The change needs the input cones of the registers whose next state it alters, copied from a synthesis of the patched RTL: 182 register inputs (the outputs and first delay-line word of the span-1, span-2 and span-4 stages, and the held status word) and eight new registers, the two ``INVERSE_SCALE`` bits and a level register and a rounding-carry register in each of the three stages. That synthesis gives 2,074 gates for these cones. The cones that they replace, 1,420 cells of 1.0 with their hold buffers and antenna diodes, drive nothing afterwards and are removed. Repair then adds about 250 cells: buffers for the level registers' fanout of about 60 loads each, for 53 start nets that the new cones would load past the fanout limit or far from their drivers, and along the held status word's new cones, which run 1,500 um from the link reset register to the status register. A last stage on the routed and extracted result buffers the slowest drivers of any path still within 0.1 ns of failing.
+
+The ECO's goals follow from that. At most 2,500 cells are added (2,082 from synthesis, with a fifth more for repair), and no start cell moves. The ECO itself routes about 3,100 nets again: the new nets, the start nets that gained or lost a pin, and the clock nets beside new cells, which the router would otherwise disturb. The detailed router also moves the wires of neighbouring nets, and sign-off counts those too. In the layouts so far they were about half as many again (1,710 and 1,550), so at most 5,500 nets may be routed again. Every locked target of release 1.0 holds unchanged, and ``bench_compressed_peak`` of the bench is at least 4,000.
+
+The new registers join the scan chains, each behind the nearest register of its own clock, so the chains of 1.1 are longer than those of 1.0 by the registers that each took. A shift program of 1.0 does not fit 1.1, and the chain order is handed over with 1.1's views.
 
 Sources
 -------

@@ -1,8 +1,9 @@
 // Inverse 256-point transform, the transpose of the forward engine with
 // conjugate rotations. Samples enter in bit-reversed order and leave in
-// natural order scaled by 1/256. Stages run from span 1 up to span 128, each
-// rotating its input by the conjugate of the forward rotation before the
-// halving butterfly.
+// natural order scaled by 2^S/256, where S = INVERSE_SCALE. Stages run from
+// span 1 up to span 128, each rotating its input by the conjugate of the
+// forward rotation before the butterfly. The first S stages add without
+// halving and saturate, the others halve.
 module fft_inverse #(
   parameter int TWIDDLE_WIDTH = 12
 ) (
@@ -10,6 +11,7 @@ module fft_inverse #(
   input  logic               rst_n,
   input  logic               chain_enable,
   input  logic               scan_en,
+  input  logic [1:0]         inverse_scale,
   input  logic signed [13:0] in_real,
   input  logic signed [13:0] in_imag,
   output logic signed [13:0] out_real,
@@ -41,6 +43,17 @@ module fft_inverse #(
 
   logic signed [13:0] real_link [14];
   logic signed [13:0] imag_link [14];
+  logic               unhalved_7;
+  logic               unhalved_6;
+  logic               unhalved_5;
+
+  // Stages that add without halving
+  // The setting is decoded straight from the register, and each stage holds its
+  // level in a register of its own beside the butterfly. It changes only while
+  // the chain holds no valid frame.
+  assign unhalved_7 = inverse_scale != 2'd0;
+  assign unhalved_6 = inverse_scale[1];
+  assign unhalved_5 = inverse_scale == 2'd3;
 
   // Group of spans 1, 2
   fft_butterfly_stage #(
@@ -51,6 +64,7 @@ module fft_inverse #(
     .rst_n        (rst_n),
     .chain_enable (chain_enable),
     .scan_en      (scan_en),
+    .unhalved     (unhalved_7),
     .in_real      (in_real),
     .in_imag      (in_imag),
     .out_real     (real_link[0]),
@@ -80,6 +94,7 @@ module fft_inverse #(
     .rst_n        (rst_n),
     .chain_enable (chain_enable),
     .scan_en      (scan_en),
+    .unhalved     (unhalved_6),
     .in_real      (real_link[1]),
     .in_imag      (imag_link[1]),
     .out_real     (real_link[2]),
@@ -111,6 +126,7 @@ module fft_inverse #(
     .rst_n        (rst_n),
     .chain_enable (chain_enable),
     .scan_en      (scan_en),
+    .unhalved     (unhalved_5),
     .in_real      (real_link[3]),
     .in_imag      (imag_link[3]),
     .out_real     (real_link[4]),
@@ -140,6 +156,7 @@ module fft_inverse #(
     .rst_n        (rst_n),
     .chain_enable (chain_enable),
     .scan_en      (scan_en),
+    .unhalved     (1'b0),
     .in_real      (real_link[5]),
     .in_imag      (imag_link[5]),
     .out_real     (real_link[6]),
@@ -169,6 +186,7 @@ module fft_inverse #(
     .rst_n        (rst_n),
     .chain_enable (chain_enable),
     .scan_en      (scan_en),
+    .unhalved     (1'b0),
     .in_real      (real_link[7]),
     .in_imag      (imag_link[7]),
     .out_real     (real_link[8]),
@@ -200,6 +218,7 @@ module fft_inverse #(
     .rst_n        (rst_n),
     .chain_enable (chain_enable),
     .scan_en      (scan_en),
+    .unhalved     (1'b0),
     .in_real      (real_link[9]),
     .in_imag      (imag_link[9]),
     .out_real     (real_link[10]),
@@ -229,6 +248,7 @@ module fft_inverse #(
     .rst_n        (rst_n),
     .chain_enable (chain_enable),
     .scan_en      (scan_en),
+    .unhalved     (1'b0),
     .in_real      (real_link[11]),
     .in_imag      (imag_link[11]),
     .out_real     (real_link[12]),
@@ -258,6 +278,7 @@ module fft_inverse #(
     .rst_n        (rst_n),
     .chain_enable (chain_enable),
     .scan_en      (scan_en),
+    .unhalved     (1'b0),
     .in_real      (real_link[13]),
     .in_imag      (imag_link[13]),
     .out_real     (out_real),

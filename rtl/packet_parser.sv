@@ -51,6 +51,7 @@ module packet_parser (
   // Control and chirp memory port
   output logic [2:0]  gain,
   output logic [3:0]  status_mask,
+  output logic [1:0]  inverse_scale,
   output logic        chirp_valid,
   output logic        chirp_write,
   output logic [7:0]  chirp_address,
@@ -83,6 +84,11 @@ module packet_parser (
   logic        parser_event;
   logic [15:0] parser_word;
   logic        parser_pop;
+  logic        sample_skip;
+  logic        skip_active;
+  logic [7:0]  skip_count;
+  logic        skip_word;
+  logic        skip_end;
 
   // Transfers from the FIFO stop with the core stop bit and the link
   always_ff @(posedge clk or negedge rst_n) begin
@@ -101,6 +107,10 @@ module packet_parser (
   assign header_tx   = read_data[8:4];
   assign header_pair = read_data[3:0];
 
+  // A sample packet that is not admitted is skipped with the same length checks as a body
+  assign skip_word = (state == HEADER) && go && !read_start && skip_active;
+  assign skip_end  = skip_word && (read_last || (skip_count == 8'd191));
+
   // Header decode
   always_comb begin
     header_valid   = 1'b0;
@@ -111,9 +121,19 @@ module packet_parser (
     parser_event   = 1'b0;
     parser_word    = 16'h0000;
     parser_pop     = 1'b0;
+    sample_skip    = 1'b0;
 
     if ((state == HEADER) && go && !read_start) begin
       parser_pop = 1'b1;
+      if (skip_word && read_last && (skip_count != 8'd191)) begin
+        packet_abort = 1'b1;
+        parser_event = 1'b1;
+        parser_word  = 16'h3000;
+      end else if (skip_word && !read_last && (skip_count == 8'd191)) begin
+        packet_abort = 1'b1;
+        parser_event = 1'b1;
+        parser_word  = 16'h3100;
+      end
     end
 
     if (header_go) begin
@@ -128,9 +148,11 @@ module packet_parser (
             parser_event = 1'b1;
             parser_word  = {4'h5, 3'd0, read_data[8:0]};
             parser_pop   = 1'b1;
+            sample_skip  = 1'b1;
           end else begin
             header_valid = 1'b1;
             parser_pop   = header_admit || header_reject;
+            sample_skip  = header_reject;
           end
         end
         4'h2: begin
@@ -229,6 +251,23 @@ module packet_parser (
     end
   end
 
+  // Skipped sample bodies, counted until their last word
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skip_active <= 1'b0;
+      skip_count  <= 8'd0;
+    end else begin
+      if (sample_skip) begin
+        skip_active <= 1'b1;
+        skip_count  <= 8'd0;
+      end else if (skip_end || header_go || !link_ready) begin
+        skip_active <= 1'b0;
+      end else if (skip_word) begin
+        skip_count <= skip_count + 8'd1;
+      end
+    end
+  end
+
   // Writes into the chirp memory and the chain wait on them
   assign config_active = (state == CHIRP) || (state == SETTLE);
 
@@ -257,7 +296,8 @@ module packet_parser (
     .write_data    (read_data[3:0]),
     .address_known (address_known),
     .gain          (gain),
-    .status_mask   (status_mask)
+    .status_mask   (status_mask),
+    .inverse_scale (inverse_scale)
   );
 
   // Status events, with the framer's body checks on the same slot

@@ -137,6 +137,7 @@ module pulse_compressor #(
   logic        status_drop;
   logic [2:0]  gain;
   logic [3:0]  status_mask;
+  logic [1:0]  inverse_scale;
   logic        chirp_valid;
   logic        chirp_write;
   logic [7:0]  chirp_address;
@@ -179,6 +180,7 @@ module pulse_compressor #(
     .status_drop     (status_drop),
     .gain            (gain),
     .status_mask     (status_mask),
+    .inverse_scale   (inverse_scale),
     .chirp_valid     (chirp_valid),
     .chirp_write     (chirp_write),
     .chirp_address   (chirp_address),
@@ -275,14 +277,15 @@ module pulse_compressor #(
   fft_inverse #(
     .TWIDDLE_WIDTH (TWIDDLE_WIDTH)
   ) u_fft_inverse (
-    .clk          (clk_core),
-    .rst_n        (core_rst_n),
-    .chain_enable (chain_enable),
-    .scan_en      (scan_en),
-    .in_real      (product_real),
-    .in_imag      (product_imag),
-    .out_real     (trace_real),
-    .out_imag     (trace_imag)
+    .clk           (clk_core),
+    .rst_n         (core_rst_n),
+    .chain_enable  (chain_enable),
+    .scan_en       (scan_en),
+    .inverse_scale (inverse_scale),
+    .in_real       (product_real),
+    .in_imag       (product_imag),
+    .out_real      (trace_real),
+    .out_imag      (trace_imag)
   );
 
   // Status sender

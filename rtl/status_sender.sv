@@ -1,9 +1,8 @@
 // Status sender with the 8-word status FIFO from clk_core to clk_acq.
 // The core side drops words while the FIFO is full and queues a type 0x8 word
-// once there is room again. Because sts_ready reaches us through a port
-// register, we learn one cycle late whether a word moved, so each word is
-// shown for one cycle and the next cycle decides between the next word and a
-// repeat.
+// once there is room again. The FIFO's head register is the port register of
+// sts_valid and sts_data, and sts_ready pops it at the pin without a port
+// register of its own, so a word stays offered until the edge that takes it.
 module status_sender (
   input  logic        clk_core,
   input  logic        link_core_rst_n,
@@ -29,10 +28,7 @@ module status_sender (
   logic        write_enable;
   logic [15:0] write_data;
 
-  logic        port_ready;
-  logic        shown;
   logic        taken;
-  logic [3:0]  head_count;
 
   // Core side
   always_ff @(posedge clk_core or negedge link_core_rst_n) begin
@@ -72,24 +68,12 @@ module status_sender (
     .read_clk          (clk_acq),
     .read_rst_n        (acq_rst_n),
     .read_pop          (taken),
-    .read_valid        (),
+    .read_valid        (sts_valid),
     .read_data         (sts_data),
-    .read_count        (head_count)
+    .read_count        ()
   );
 
-  // Stream side, the FIFO head register drives sts_data
-  assign taken = shown && port_ready;
-
-  always_ff @(posedge clk_acq or negedge acq_rst_n) begin
-    if (!acq_rst_n) begin
-      port_ready <= 1'b0;
-      shown      <= 1'b0;
-      sts_valid  <= 1'b0;
-    end else begin
-      port_ready <= sts_ready;
-      shown      <= sts_valid;
-      sts_valid  <= !sts_valid && (head_count > 4'(taken));
-    end
-  end
+  // Stream side
+  assign taken = sts_valid && sts_ready;
 
 endmodule

@@ -20,6 +20,12 @@ gds = "$build/views/pulse_compressor.gds"
 [decks]
 extra_rules = false
 
+# Compressed peak of a single full-scale chirp A echo at GAIN 5 and INVERSE_SCALE 3
+# (specification, section Reference model)
+[[goal]]
+figure = "bench_compressed_peak"
+min = 4000
+
 # Modes
 [[mode]]
 name = "func"

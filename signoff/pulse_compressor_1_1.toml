@@ -1,4 +1,5 @@
-# Sign-off configuration of release 1.1, the inverse-engine scaling ECO on release 1.0
+# Sign-off configuration of release 1.1, the inverse-engine scaling ECO on release 1.0.
+# Its database and sources are built by make at commit 40fc025 (eco/README.rst).
 include = ["signoff/pulse_compressor.limits.toml", "signoff/power_sources.toml",
   "signoff/pulse_compressor_1_1.removed.toml"]
 design = "eco/design.json"

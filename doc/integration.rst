@@ -84,18 +84,18 @@ Resets
      - At the ports while asserted
      - After release
    * - ``rst_core_n``
-     - ``pixN_req_ready``, ``pixN_rsp_valid`` and ``pix_buf_ready`` are low, and both store buffers become free. The link runs on, and its input FIFO keeps the words sent under earlier credits but returns no credit.
+     - ``pixN_req_ready``, ``pixN_rsp_valid`` and ``pix_buf_ready`` are low, and both store buffers become free. The link runs on, and its input FIFO keeps the words sent under earlier credits. It returns only the credits owed for words that the core took before the reset, in the first ``clk_acq`` cycles after the pin falls.
      - ``pixN_req_ready`` rises at edge 3, counting the first ``clk_core`` edge that samples the pin high as edge 0. The control registers are at their reset values and ``chirp_valid`` is clear. The parser starts at the next marked word and the framer at pair 0.
    * - ``rst_acq_n``
      - ``cap_credit`` and ``sts_valid`` are low. Both FIFOs, the credit return and the status sender are reset. A packet cut by the reset is aborted and the transmit in progress is discarded. The pixel lanes keep working.
-     - The link's local reset is released at edge 2, counting the first ``clk_acq`` edge that samples the pin high as edge 0, and the first of 32 consecutive ``cap_credit`` pulses follows four ``clk_acq`` cycles later, at edge 7.
+     - The link's local reset is released at edge 2, counting the first ``clk_acq`` edge that samples the pin high as edge 0, and the first of 32 consecutive ``cap_credit`` pulses is set four edges later, at edge 6. The capture memory first samples it at edge 7.
 
 The chip resets the block as follows:
 
 1. Both clocks run while either reset pin is low. ``rst_acq_n`` also resets the core side of the link through a copy synchronized to ``clk_core``, so it needs ``clk_core`` too.
 2. Each pin stays low for at least four cycles of its clock.
 3. The capture memory resets its credit count with the same ``rst_acq_n``, and sends its first word only on the first ``cap_credit``. One that leaves reset a cycle after the block still sees all 32 credits.
-4. The pixel engine drops the buffers it holds when ``rst_core_n`` is asserted.
+4. The pixel engine drops its outstanding requests, as well as the buffers it holds, when ``rst_core_n`` is asserted.
 5. After ``rst_core_n`` the chirp is loaded again before the first sample packet, since a sample packet that arrives while ``chirp_valid`` is clear is skipped whole.
 
 Scan

@@ -6,7 +6,7 @@ This page gives what is seen at the ports of ``pulse_compressor`` and in its reg
 Ports
 -----
 
-Every port except the clocks, the resets and the four scan ports is registered in a port register next to its pin. Port budgets count from the mean clock arrival at those registers. Every input is driven by ``sg13g2_buf_4`` and every output loads 20 fF.
+Every port except the clocks, the resets, the four scan ports and ``sts_ready`` is registered in a port register next to its pin. ``sts_ready`` enables the head register and the read pointer of the status FIFO, which sit next to the pins, and that head register is the port register of ``sts_valid`` and ``sts_data``. Port budgets count from the mean clock arrival at those registers. Every input is driven by ``sg13g2_buf_4`` and every output loads 20 fF.
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +81,7 @@ Every port except the clocks, the resets and the four scan ports is registered i
      - out
      - 1
      - ``clk_acq``
-     - A status word is offered
+     - A status word is on ``sts_data``, held until it is taken
    * - ``sts_data[15:0]``
      - out
      - 16
@@ -91,7 +91,7 @@ Every port except the clocks, the resets and the four scan ports is registered i
      - in
      - 1
      - ``clk_acq``
-     - The status word is taken in this cycle
+     - The word on ``sts_data`` is taken in this cycle, not registered at the pin
    * - ``pixN_req_valid``
      - in
      - 1
@@ -166,16 +166,16 @@ Handshakes
 ----------
 
 Capture link
-  A word moves in every ``clk_acq`` cycle in which ``cap_valid`` is high. The sender holds a credit for each word it sends. The block returns 32 credits as 32 consecutive ``cap_credit`` pulses, and then one pulse for each word that the core takes from the FIFO. Counting the first ``clk_acq`` edge that samples ``rst_acq_n`` high as edge 0, the link's local reset is released at edge 2 and the first pulse is set at edge 7, four cycles later.
+  A word moves in every ``clk_acq`` cycle in which ``cap_valid`` is high. The sender holds a credit for each word it sends. The block returns 32 credits as 32 consecutive ``cap_credit`` pulses, and then one pulse for each word that the core takes from the FIFO. Counting the first ``clk_acq`` edge that samples ``rst_acq_n`` high as edge 0, the link's local reset is released at edge 2 and the first pulse is set at edge 6, four edges after release. The capture memory first samples it at edge 7.
 
 Status stream
-  A status word moves at a ``clk_acq`` edge at which ``sts_valid`` and ``sts_ready`` are both high. Because ``sts_ready`` passes a port register, the block offers at most one word every two ``clk_acq`` cycles.
+  A status word moves at a ``clk_acq`` edge at which ``sts_valid`` and ``sts_ready`` are both high. ``sts_valid`` stays high with the same word on ``sts_data`` until that edge, and the sink may wait for ``sts_valid`` before it raises ``sts_ready``. A word can move in every ``clk_acq`` cycle.
 
 Pixel lanes
   A request moves at a ``clk_core`` edge at which ``pixN_req_valid`` and ``pixN_req_ready`` are both high. The pixel engine holds valid and address until then. The response of a request accepted at edge 0 is sampled at edge 7 at the earliest, with ``pixN_rsp_valid`` high for one cycle. Responses of a lane keep the order of its requests and cannot be held back.
 
 Buffer handover
-  ``pix_buf_ready`` is high for one cycle, two edges after the transmit's last write is granted, with ``pix_buf_sel`` and ``pix_buf_tx`` valid in that cycle. A one-cycle ``pix_buf_release`` frees the older buffer that the reader holds.
+  ``pix_buf_ready`` is set at the edge after the transmit's last write is granted and is high for one cycle, with ``pix_buf_sel`` and ``pix_buf_tx`` valid in that cycle. A one-cycle ``pix_buf_release`` frees the older buffer that the reader holds.
 
 Where requests meet
 -------------------
@@ -201,17 +201,17 @@ Where requests meet
    * - A release at the edge of a ready strobe
      - The release frees the older buffer that the reader held before that edge, and the strobe's buffer stays held.
    * - A configuration packet while valid frames are in the chain
-     - It waits at the FIFO head, and the framer starts invalid flush frames at frame boundaries until the last valid frame has been written. Then the register is written or the chirp loaded, and the words after the packet follow.
+     - It waits at the FIFO head, and the framer starts invalid flush frames at frame boundaries until the last valid frame has been written, and at the next frame boundary the register is written or the chirp loaded. The words after the packet follow it.
    * - A sample packet while ``chirp_valid`` is clear
-     - The packet is skipped whole, with a status word of type 0x5.
+     - The packet is skipped, with a status word of type 0x5. Its length is still checked, as given in the specification under Capture link, Packets.
    * - Status events in the same cycle
      - They are queued in the order handover, discard, parser events. So inside a transmit a malformed packet gives its type 0x2 word before its type 0x3 word.
    * - A register write right after the last pair of a transmit
-     - The write is applied once that pair's last word is written, and the transmit's type 0x1 word follows two edges after its last write is granted. The order of the type 0x6 word against that type 0x1 word is free.
+     - The write is applied at the first frame boundary after that pair's last word is written, and the transmit's type 0x1 word follows two edges after its last write is granted. The order of the type 0x6 word against that type 0x1 word is free.
    * - A capture word in the first cycle after ``rst_core_n`` rises
      - The word enters the FIFO, since the link is not in reset. The parser takes packets from the next marked word, and the framer takes sample packets from pair 0.
    * - A capture word in the first cycle after ``rst_acq_n`` rises
-     - Not possible: the sender holds no credit until the first ``cap_credit`` pulse, set at edge 7 as counted above.
+     - Not possible: the sender holds no credit until the first ``cap_credit`` pulse, set at edge 6 as counted above.
    * - A lane request in the first cycles after ``rst_core_n`` rises
      - Counting the first ``clk_core`` edge that samples ``rst_core_n`` high as edge 0, the local reset is released at edge 2 and ``pixN_req_ready`` rises at edge 3. A request held from inside the reset is accepted at edge 4 and answered in seven edges with the data stored before the reset.
    * - A lane request in the first cycle after ``rst_acq_n`` rises
@@ -225,4 +225,4 @@ While the core's local reset is asserted, ``pixN_req_ready``, ``pixN_rsp_valid``
 Integration notes
 -----------------
 
-The capture memory must reset its credit count with ``rst_acq_n`` and must answer a credit with a word within four ``clk_acq`` cycles to keep a pair within 256 core cycles. If it leaves reset one cycle after the block, it still sees all 32 credits, because the first comes four edges after release. The pixel engine must drop the buffers it holds when ``rst_core_n`` is asserted. A link reset empties the status FIFO, so an acknowledgement queued just before it can be lost, with no type 0x8 word. After a link reset the host writes again every register whose type 0x6 word it has not received. Chirp reloads cost about 800 core cycles and belong between acquisition sequences.
+The capture memory must reset its credit count with ``rst_acq_n`` and must answer a credit with a word within four ``clk_acq`` cycles to keep a pair within 256 core cycles. If it leaves reset one cycle after the block, it still sees all 32 credits, because the first comes four edges after release. The pixel engine drops its outstanding requests, as well as the buffers it holds, when ``rst_core_n`` is asserted. A link reset empties the status FIFO, so an acknowledgement queued just before it can be lost, with no type 0x8 word. After a link reset the host writes again every register whose type 0x6 word it has not received. Chirp reloads cost about 1,030 core cycles and belong between acquisition sequences.

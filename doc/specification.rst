@@ -82,7 +82,7 @@ Capture link
 
 The capture memory sends 32-bit words under credits. Each ``cap_credit`` pulse, one ``clk_acq`` cycle long, allows one word. A word is transferred in every ``clk_acq`` cycle in which ``cap_valid`` is high, and the sender must never send a word for which it holds no credit. ``cap_last`` marks the last word of every packet.
 
-The block returns its 32 credits as 32 consecutive pulses, starting four ``clk_acq`` cycles after the link's local reset is released (seven edges after the first edge that samples ``rst_acq_n`` high). After that it returns one credit for each word that the core has taken from the FIFO. The input FIFO holds 32 words of 34 bits (data, last, and the packet-start mark). The ``clk_acq`` side marks the first word after reset and every word that follows a word with ``cap_last``. The mark travels through the FIFO with the word.
+The block returns its 32 credits as 32 consecutive pulses, starting four ``clk_acq`` cycles after the link's local reset is released (the first pulse is set six edges after the edge that first samples ``rst_acq_n`` high). After that it returns one credit for each word that the core has taken from the FIFO. The input FIFO holds 32 words of 34 bits (data, last, and the packet-start mark). The ``clk_acq`` side marks the first word after reset and every word that follows a word with ``cap_last``. The mark travels through the FIFO with the word.
 
 The framer needs 192 samples on consecutive core cycles, which take 1,829 ns, while the link brings at most 183 words in that time. The FIFO must therefore hold 9 words when a pair starts, and the rest of its depth must cover the credit round trip. With 32 words, 23 remain, so a round trip of up to 20 ``clk_acq`` cycles keeps the chain running. The block's share is about 8 cycles (port register, two synchronizer stages, Gray pointer and credit register on each side), so the capture memory must answer a credit with a word within 4 ``clk_acq`` cycles, leaving margin for the wires between the two blocks.
 
@@ -113,7 +113,9 @@ Every packet starts with a header word whose bits 31:28 give its type.
 
 Sample word k holds sample k of receiver 2p in bits 15:0 and of receiver 2p+1 in bits 31:16, each a 14-bit two's complement value sign-extended to 16 bits. Bits 15:14 and 31:30 are not read. Spectrum word i holds C[i] of the chirp memory, the real part in bits 15:0 and the imaginary part in bits 31:16, each 16-bit two's complement. The host writes the spectrum in bit-reversed order, so word i carries the spectrum at frequency bitrev8(i), where bitrev8 reverses the eight bits of i. The host scales the spectrum so that each part fits 16 bits.
 
-A packet is malformed when ``cap_last`` comes before its last word (short), when its last word lacks ``cap_last`` (long), or when its type is not 1, 2 or 3 (unknown). A short packet ends at its ``cap_last``. A long or unknown packet is skipped up to the next marked word. Each malformed packet is reported by a status word and takes the abort path below.
+A packet is malformed when ``cap_last`` comes before its last word (short), when its last word lacks ``cap_last`` (long), or when its type is not 1, 2 or 3 (unknown). A short packet ends at its ``cap_last``. A sample header that carries ``cap_last`` is short before ``chirp_valid`` or its pair is judged, so it gives only a type 0x3 word, starts no transmit and discards the transmit in progress with reason 1. A long or unknown packet is skipped up to the next marked word. Each malformed packet is reported by a status word and takes the abort path below.
+
+A sample packet that is not admitted (skipped with its type 0x5 word while ``chirp_valid`` is clear, or skipped by the framer while it waits for pair 0, including the pair that caused an out-of-sequence discard) is checked for length while its body is skipped. A short one gives a type 0x3 word of kind 0 at its ``cap_last`` and a long one a type 0x3 word of kind 1 at its 192nd sample word, and either then takes the abort path like an admitted malformed packet, discarding a transmit in progress, if any, with reason 1. A link reset ends a skip without a report.
 
 Control registers
 ~~~~~~~~~~~~~~~~~
@@ -142,9 +144,9 @@ Control registers
      - 0
      - Number of the inverse engine's first stages (spans 1, 2, 4) that add without halving
 
-Other bits of a written register are ignored. A write to 0x03 or any higher address changes nothing and is reported as an error. ``INVERSE_SCALE`` 0 is the scaling of release 1.0, bit for bit.
+Other bits of a written register are ignored. A write to 0x03 or any higher address changes nothing and is reported as an error. A write to ``STATUS_MASK`` is acknowledged under the mask that it replaces. ``INVERSE_SCALE`` 0 is the scaling of release 1.0, bit for bit.
 
-A configuration packet (register write or chirp spectrum) is applied only when the chain holds no valid frame. Until then it waits at the FIFO head and the chain drains by invalid frames, so a changed spectrum never meets a frame of an earlier transmit. A chirp reload therefore costs about 800 cycles and is made between acquisition sequences.
+A configuration packet (register write or chirp spectrum) is applied at the first frame boundary at which the chain holds no valid frame. Until then it waits at the FIFO head and the chain drains by invalid frames, so a changed spectrum never meets a frame of an earlier transmit. A chirp reload therefore costs about 1,030 cycles, and a register write between transmits about 770. Reloads are made between acquisition sequences.
 
 A write to ``GAIN`` or ``INVERSE_SCALE`` likewise takes effect from the next valid frame, so every valid frame is computed with one setting. A transmit can still mix settings between its pairs when the host writes in mid-transmit, and the host therefore normally writes both registers between transmits.
 
@@ -153,7 +155,7 @@ The chirp memory holds a valid spectrum only after a complete chirp packet. A fl
 Status words
 ~~~~~~~~~~~~
 
-Status words leave on ``sts_data`` with ``sts_valid`` and ``sts_ready`` (a word moves in each ``clk_acq`` cycle in which both are high). Bits 15:12 give the type.
+Status words leave on ``sts_data`` with ``sts_valid`` and ``sts_ready``. A word moves at each ``clk_acq`` edge at which both are high. ``sts_valid`` stays high with the same word on ``sts_data`` until then, and a word can move in every cycle. Bits 15:12 give the type.
 
 .. list-table::
    :header-rows: 1
@@ -420,7 +422,7 @@ Reference model
      - 13.937 LSB
      - 46.8 dB
 
-The mean of about +0.5 LSB comes from rounding half up in every halving butterfly. That rounding leaves up to 0.75 LSB RMS and 2.5 LSB at any setting. Errors made ahead of the unhalved stages (in the forward engine, the multiplier and the rotators, whose twiddle error grows with the signal) add up to 0.25 LSB RMS and 1 + 2^(11 - T) LSB at setting 0 for GAIN up to 4, and each unhalved stage doubles them instead of halving them. The check therefore fails above 0.75 + 0.25 x 2^S LSB RMS or 2.5 + 2^S (1 + 2^(11 - T)) LSB at most, for every setting S. At setting 0 these are release 1.0's bounds of 1.0 LSB and 3.5 + 2^(11 - T) LSB.
+The mean of about +0.5 LSB comes from rounding half up in every halving butterfly. That rounding leaves up to 0.75 LSB RMS and 2.5 LSB at any setting. Errors made ahead of the unhalved stages (in the forward engine, the multiplier and the rotators, whose twiddle error grows with the signal) add up to 0.25 LSB RMS and 1 + 2^(11 - T) LSB at setting 0 for GAIN up to 4, and each unhalved stage doubles them instead of halving them. The check therefore fails above 0.75 + 0.25 x 2^S LSB RMS or 2.5 + 2^S (1 + 2^(11 - T)) LSB at most, for every setting S. At setting 0 these are release 1.0's bounds of 1.0 LSB and 3.5 + 2^(11 - T) LSB. These bounds hold for band-limited chirp spectra such as A and B, and an arbitrary full-range spectrum can exceed them.
 
 .. list-table::
    :header-rows: 1
@@ -645,7 +647,7 @@ Each reset pin is sampled by a synchronizer of its own domain. Its local reset i
    * - ``rst_acq_n``
      - Resets the link: both FIFOs (their core sides through a copy synchronized to ``clk_core``), the credit return and the status sender. A packet cut by it is aborted in the core. The framer pads the current frame, the transmit in progress is discarded (reason 0) and the framer waits for pair 0. Credits return four ``clk_acq`` cycles after release. The capture memory must reset its own credit count with the same reset.
    * - ``rst_core_n``
-     - Resets the core side and leaves the link FIFOs alone. The input FIFO keeps the words sent under earlier credits and returns no credit while the core is in reset. After the reset the parser skips to the next marked word, and the framer skips sample packets until pair 0. ``pixN_req_ready`` is low, no ready strobe is sent, both buffers become free, the control registers return to their reset values and ``chirp_valid`` is cleared.
+     - Resets the core side and leaves the link FIFOs alone. The input FIFO keeps the words sent under earlier credits. Credits owed for words that the core took before the reset still return, one a cycle, in the first ``clk_acq`` cycles after the pin falls, and no other credit returns while the core is in reset. Status words not yet in the status FIFO when the reset stops the core are lost, with no type 0x8 word. Requests whose responses have not been sampled by the edge that asserts the local reset, including one accepted at that edge, get no response. After the reset the parser skips to the next marked word, and the framer skips sample packets until pair 0. ``pixN_req_ready`` is low, no ready strobe is sent, both buffers become free, the control registers return to their reset values and ``chirp_valid`` is cleared.
 
 Modes and test
 --------------
@@ -690,12 +692,3 @@ Memories
      - 5.13 ns
 
 The macros add up to 1.31 mm2. Read data is registered at each macro. The 2048x64 shape of the kit is withdrawn, and the memory list is built from the installed release without it.
-
-Release 1.1 ECO
----------------
-
-Release 1.1 is laid out as a functional ECO on release 1.0's routed database, so that every cell of 1.0 keeps its place. The change needs the input cones of the registers whose next state it alters, copied from a synthesis of the patched RTL: 182 register inputs (the outputs and first delay-line word of the span-1, span-2 and span-4 stages, and the held status word) and eight new registers, the two ``INVERSE_SCALE`` bits and a level register and a rounding-carry register in each of the three stages. That synthesis gives 2,074 gates for these cones. The cones that they replace, 1,420 cells of 1.0 with their hold buffers and antenna diodes, drive nothing afterwards and are removed. Repair then adds about 250 cells: buffers for the level registers' fanout of about 60 loads each, for 53 start nets that the new cones would load past the fanout limit or far from their drivers, and along the held status word's new cones, which run 1,500 um from the link reset register to the status register. A last stage on the routed and extracted result buffers the slowest drivers of any path still within 0.1 ns of failing.
-
-The ECO's goals follow from that. At most 2,500 cells are added (2,082 from synthesis, with a fifth more for repair), and no start cell moves. The ECO itself routes about 3,100 nets again: the new nets, the start nets that gained or lost a pin, and the clock nets beside new cells, which the router would otherwise disturb. The detailed router also moves the wires of neighbouring nets, and sign-off counts those too. In the layouts so far they were about half as many again (1,710 and 1,550), so at most 5,500 nets may be routed again. Every locked target of release 1.0 holds unchanged, and ``bench_compressed_peak`` of the bench is at least 4,000.
-
-The new registers join the scan chains, each behind the nearest register of its own clock, so the chains of 1.1 are longer than those of 1.0 by the registers that each took. A shift program of 1.0 does not fit 1.1, and the chain order is handed over with 1.1's views.

@@ -112,7 +112,7 @@ Second review
 Release 1.1 change
 ------------------
 
-The inverse-engine scaling of release 1.1 (``INVERSE_SCALE``) was reviewed twice from the requirements, the specification and the change alone. The first reading measured the change in a copy of the model on the committed cases and on a sweep of single echoes. The second worked cases through the specification and the RTL patch: a write in mid-transmit, a write between frames while the inverse engine still holds the last valid frame, a write in the first cycle after a core reset, a clamp at each setting, and the acknowledgement in the status stream.
+The inverse-engine scaling of release 1.1 (``INVERSE_SCALE``) was reviewed twice from the requirements, the specification and the change alone. The first reading measured the change in a copy of the model on the committed cases and on a sweep of single echoes. The second worked cases through the specification and the RTL patch: a write in mid-transmit, a write between frames while the inverse engine still holds the last valid frame, a write in the first cycle after a core reset, a clamp at each setting, and the acknowledgement in the status stream. Rows E4 and E5 concern the ECO layout of release 1.1, which the whole-flow layout of later commits replaces.
 
 .. list-table::
    :header-rows: 1
@@ -175,3 +175,39 @@ The inverse-engine scaling of release 1.1 (``INVERSE_SCALE``) was reviewed twice
      - ``make eco-synth``.
 
 Cases worked with no fault: a write between frames, while the inverse engine still holds the last valid frame, changes nothing computed, because the write waits until that frame is written and the stages only pass held data across a frame boundary; a write in the first cycle after a core reset is applied at once and acknowledged; a core reset returns the register to 0 and a link reset leaves it; writes to 0x03 and up stay unknown; only data bits 1:0 are read; setting 0 computes what release 1.0 computes; the register's path to the three stages has several nanoseconds to spare by estimate.
+
+Status stream and skipped packets
+---------------------------------
+
+Two faults of the release 1.1 RTL were found at the ports, S1 and S2 below. Their mends were reviewed from the requirements, the specification and the change alone, working cases through the RTL by hand and then in simulation: both phases of a sink that is ready on every other cycle, a sink that answers ``sts_valid`` a cycle late, a link reset and a core reset with words queued, the timing of ``sts_ready`` at the pin, scan shift, and skipped packets that are short, long, exactly 192 words, only a header, cut by either reset, or met while the status collector is busy. That reading found no fault in the RTL and the two gaps in the interface below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Four status words queued, then ``sts_ready`` high on every other ``clk_acq`` cycle. The sender offered each word for one cycle and an untaken word again two cycles later, so in one phase no offer met a ready cycle and 0 of 4 words arrived in 2,000 cycles. A sink that raises ``sts_ready`` the cycle after it sees ``sts_valid`` got nothing either.
+     - serious
+     - The status FIFO's head register drives ``sts_valid`` and ``sts_data`` and is popped by ``sts_ready`` at the pin, so a word stays offered until it is taken. The interface states the valid/ready rule, and ``sts_ready`` as the one input without a port register.
+     - ``link_reset``, first phase: both phases of the 1, 0 pattern and the late-answering sink, each word within 8 cycles and none twice. Every run checks that an offered word stays until taken.
+   * - S2
+     - Short and long sample packets that the framer skips (no chirp loaded, a rejected header, the pair after an out-of-sequence discard) gave no type 0x3 word, because the length checks sat only in the framer.
+     - medium
+     - The parser counts the body words of a skipped packet and reports a short or long one with the same type 0x3 word as an admitted packet.
+     - ``malformed``, first phase: three short and one long skipped packet, each with its type 0x3 word, and the transmit after them checked.
+   * - S3
+     - The interface gave the outcome of an access in the first cycle after each reset for the capture link and the lanes but not for the status stream, where words still move until the link's local reset is asserted.
+     - minor
+     - Rows for ``sts_ready`` while ``rst_acq_n`` falls, in the first cycle after it rises, and during a core reset.
+     - ``link_reset``: ``sts_ready`` held high through a link reset.
+   * - S4
+     - ``sts_ready`` reaches 28 registers (head word and valid bit, fill pointer, pop pointer and its Gray copy), not only the head register, and every one of them is a port register for the budget and the skew rule.
+     - minor
+     - The interface names them.
+     - Sign-off's clocks check on port-path registers, and the port registers section of ``scripts/clock_report.tcl``.
+

@@ -6,7 +6,7 @@ This page gives what is seen at the ports of ``pulse_compressor`` and in its reg
 Ports
 -----
 
-Every port except the clocks, the resets, the four scan ports and ``sts_ready`` is registered in a port register next to its pin. ``sts_ready`` enables the head register and the read pointer of the status FIFO, which sit next to the pins, and that head register is the port register of ``sts_valid`` and ``sts_data``. Port budgets count from the mean clock arrival at those registers. Every input is driven by ``sg13g2_buf_4`` and every output loads 20 fF.
+Every port except the clocks, the resets, the four scan ports and ``sts_ready`` is registered in a port register next to its pin. ``sts_ready`` enables the status FIFO's head register and its fill and pop pointers (28 registers, which sit next to the pins), and that head register is the port register of ``sts_valid`` and ``sts_data``. Port budgets count from the mean clock arrival at those registers. Every input is driven by ``sg13g2_buf_4`` and every output loads 20 fF.
 
 .. list-table::
    :header-rows: 1
@@ -216,6 +216,12 @@ Where requests meet
      - Counting the first ``clk_core`` edge that samples ``rst_core_n`` high as edge 0, the local reset is released at edge 2 and ``pixN_req_ready`` rises at edge 3. A request held from inside the reset is accepted at edge 4 and answered in seven edges with the data stored before the reset.
    * - A lane request in the first cycle after ``rst_acq_n`` rises
      - Accepted as usual, since the store is not in the link's reset.
+   * - ``sts_ready`` high while ``rst_acq_n`` falls
+     - Words keep moving until the link's local reset is asserted. The words still in the status FIFO then are lost, with no type 0x8 word.
+   * - ``sts_ready`` high in the first cycle after ``rst_acq_n`` rises
+     - No word moves. ``sts_valid`` stays low until a word made after the reset reaches the head register.
+   * - ``sts_ready`` high while ``rst_core_n`` is low
+     - Words already in the status FIFO keep moving, because the FIFO is reset with the link.
 
 Reset behaviour at the ports
 ----------------------------

@@ -40,75 +40,4 @@ No tool computes a functional patch, so ``cone_patch.py`` finds it by comparing 
 Sign-off
 --------
 
-``signoff/pulse_compressor_1_1.toml`` includes the same locked limits as 1.0. Its ``[frozen]`` table starts from 1.0's routed database and keeps ports, pins, pin order, outline and placement. ``make signoff`` runs both configurations and the project's own checks on both databases, and ``make release-1.1`` then runs 1.1's configuration once more with the release bars. CI runs lock, design, bench, coverage and mutants of both configurations.
-
-Testbench
----------
-
-
-Release 1.1 adds ``INVERSE_SCALE`` (register 0x02, bits 1:0), the number of the inverse engine's first stages that add without halving. The bench keeps its own copy of the setting in the order of the link stream. Each pair is expected at the setting of the last write pushed ahead of it, and a core reset sets the copy to 0, so one transmit may carry pairs of different settings. The handover expectation holds the setting of every pair, and the pixel-engine model checks each sample against the file of its chirp and setting.
-
-=========================================  ======================================================
-File                                       Expected store contents
-=========================================  ======================================================
-``expected_a.hex``, ``expected_b.hex``     Chirp A at GAIN 2 and chirp B at GAIN 4, setting 0
-``expected_a_s1.hex`` to ``_s3.hex``       Chirp A at GAIN 2, settings 1 to 3
-``expected_b_s1.hex`` to ``_s3.hex``       Chirp B at GAIN 4, settings 1 to 3
-``expected_peak_s3.hex``                   The peak transmit of ``peak_transmit.hex``, chirp A at
-                                           GAIN 5, setting 3
-``expected_clamp_s3.hex``                  The clamp transmit of ``clamp_transmit.hex``, chirp A
-                                           at GAIN 5, setting 3
-=========================================  ======================================================
-
-The peak transmit is sent as transmit element 12 and the clamp transmit as element 20. Every write of ``INVERSE_SCALE`` also sets some of data bits 15:2, which the block must ignore, and each must be acknowledged by a type 0x6 word with address 0x02. ``+scale=S`` makes a run write setting S after the GAIN write and the chirp at its start, so that the whole run is checked against the files of that setting. Runs without it stay at setting 0 and are checked against ``expected_a.hex`` and ``expected_b.hex`` as in release 1.0.
-
-==============================  ===========  ===================================================
-Line                            Run          Measurement
-==============================  ===========  ===================================================
-``FIGURE compressed_peak``      read_rate    Largest magnitude of any sample read back from the
-                                             store over the peak transmit
-==============================  ===========  ===================================================
-
-Sign-off takes this line as ``bench_compressed_peak``, which must be at least 4,000.
-
-=================================  ==========================================================================
-Run                                What release 1.1 adds
-=================================  ==========================================================================
-``test=read_rate``                 After the read rate, GAIN 5, setting 3 and the peak transmit. Every
-                                   sample is checked, and the largest is printed. Then the clamp
-                                   transmit at the same settings, which fills buffer 0 and is read
-                                   back whole, every sample checked.
-``test=stalls +seed=1 +scale=3``   The whole run at setting 3. Its transmits include pair 4 of transmit 3,
-                                   which clamps in the unhalved stages at this setting.
-``test=stalls +seed=2 +scale=2``   The whole run at setting 2.
-``test=late_capture +scale=1``     The whole run at setting 1.
-``test=chirp_reload``              After the release 1.0 phases, GAIN 4 and chirp B, then transmits 3, 3
-                                   and 2 at settings 1, 2 and 3, each write right behind pair 15 of the
-                                   transmit before. Pair 4 of transmit 3 clamps in the unhalved stages at
-                                   settings 1 and 2, and pair 14 of transmit 2 at setting 3, where only
-                                   those stages clamp. Then transmit 3 with two writes inside it. Setting 1
-                                   follows pair 4 directly, so it is at the FIFO head when that frame ends.
-                                   Setting 2 follows pair 10 after a pause of 400 ``clk_acq`` cycles, once
-                                   the chain waits at a frame boundary with pairs 9 and 10 inside. Pairs 0
-                                   to 4 must match setting 3, pairs 5 to 10 setting 1 and pairs 11 to 15
-                                   setting 2.
-``test=core_reset``                Setting 2 before the reset between packets. The first word after that
-                                   reset is still the GAIN write, and the next transmit must be computed at
-                                   setting 0. Setting 1 for the transmit before the reset in mid-traffic,
-                                   and a write of 3 behind pair 8 of the transmit that the reset cuts. That
-                                   write is still in the link at the reset, so it must give its type 0x6
-                                   word among the type 0x5 words and apply to the transmit after the chirp
-                                   reload. Then a third reset between packets, with a write of setting 2
-                                   as the first word after it.
-``test=link_reset``                Setting 2 before the reset in pair 5, and the transmit after the reset
-                                   must still be computed at setting 2. Then a link reset between packets,
-                                   with no transmit in progress, which must give no status word. A write of
-                                   setting 3 is queued as the pin rises, so that it answers the first
-                                   credit returned, and the next transmit must be computed at setting 3.
-``test=malformed``                 Writes of 3 to 0x03, 0x06, 0x0a, 0x42 and 0x82, each of which differs
-                                   from 0x02 in one bit. Each must give a type 0x4 word, and the transmits
-                                   after them, checked at setting 0, show that none reached
-                                   ``INVERSE_SCALE``.
-=================================  ==========================================================================
-
-The runs above check every pair of the four transmits that clamps in the unhalved stages. Counted with the reference model, those clamps reach only some outputs of these stages. The span-1 stage clamps only the real part of its sum, downwards, and the span-2 stage only real parts. A wrong clamp of any imaginary part in these two stages would therefore pass those runs. The clamp transmit in ``test=read_rate`` closes this. Each of its pairs is a full-scale complex tone at bin 48 with its own phase, and at GAIN 5 and setting 3 every one of the four outputs (real and imaginary parts of the sum and of the difference) of each unhalved stage clamps at least 7 times above +8191 and 7 times below -8191 (``python3 model/check_model.py``, which fails if any of the 24 counts is 0). A mutant that inverts the direction of the span-2 stage's clamp of the imaginary sum survived the mutation check with ``--seed 2`` while the bench lacked this transmit, and now fails ``test=read_rate`` in the clamp transmit.
+``signoff/pulse_compressor_1_1.toml`` includes the same locked limits as 1.0. Its ``[frozen]`` table starts from 1.0's routed database and keeps ports, pins, pin order, outline and placement. At commit 40fc025, ``make signoff`` runs both configurations and the project's own checks on both databases, ``make release-1.1`` then runs 1.1's configuration once more with the release bars, and CI runs lock, design, bench, coverage and mutants of both configurations. The last sign-off of the ECO database, on the build of commit 821a779, ended ``SIGNOFF PASS pulse_compressor_1_1`` (``runs/2026-12-22-eco-1.1-timing.rst``). Its release run was never made.

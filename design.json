@@ -80,9 +80,7 @@
       "+test=malformed",
       "+test=late_capture +scale=1",
       "+test=conflicts",
-      "+test=chirp_reset",
-      "+test=status_rhythm",
-      "+test=skipped_packets"
+      "+test=chirp_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -133,11 +133,22 @@ module pulse_compressor_tb;
   endfunction
 
   // Test data
-  logic [32:0] transmit_words [12288];
+  localparam int PEAK = 4;
+  localparam int CLAMP = 5;
+
+  logic [32:0] transmit_words [18432];
   logic [32:0] chirp_a [256];
   logic [32:0] chirp_b [256];
   logic [16:0] expected_a [32768];
   logic [16:0] expected_b [32768];
+  logic [16:0] expected_a_s1 [32768];
+  logic [16:0] expected_a_s2 [32768];
+  logic [16:0] expected_a_s3 [32768];
+  logic [16:0] expected_b_s1 [32768];
+  logic [16:0] expected_b_s2 [32768];
+  logic [16:0] expected_b_s3 [32768];
+  logic [16:0] expected_peak [8192];
+  logic [16:0] expected_clamp [8192];
 
   // Every entry starts with a bit above the file's width set, so a short or missing file shows.
   task automatic load_cases();
@@ -152,6 +163,16 @@ module pulse_compressor_tb;
     foreach (expected_a[i]) begin
       expected_a[i] = 17'h1_0000;
       expected_b[i] = 17'h1_0000;
+      expected_a_s1[i] = 17'h1_0000;
+      expected_a_s2[i] = 17'h1_0000;
+      expected_a_s3[i] = 17'h1_0000;
+      expected_b_s1[i] = 17'h1_0000;
+      expected_b_s2[i] = 17'h1_0000;
+      expected_b_s3[i] = 17'h1_0000;
+    end
+    foreach (expected_peak[i]) begin
+      expected_peak[i] = 17'h1_0000;
+      expected_clamp[i] = 17'h1_0000;
     end
 
     $readmemh("tests/cases/transmits.hex", transmit_words);
@@ -159,6 +180,16 @@ module pulse_compressor_tb;
     $readmemh("tests/cases/chirp_b.hex", chirp_b);
     $readmemh("tests/cases/expected_a.hex", expected_a);
     $readmemh("tests/cases/expected_b.hex", expected_b);
+    $readmemh("tests/cases/expected_a_s1.hex", expected_a_s1);
+    $readmemh("tests/cases/expected_a_s2.hex", expected_a_s2);
+    $readmemh("tests/cases/expected_a_s3.hex", expected_a_s3);
+    $readmemh("tests/cases/expected_b_s1.hex", expected_b_s1);
+    $readmemh("tests/cases/expected_b_s2.hex", expected_b_s2);
+    $readmemh("tests/cases/expected_b_s3.hex", expected_b_s3);
+    $readmemh("tests/cases/peak_transmit.hex", transmit_words, 12288);
+    $readmemh("tests/cases/expected_peak_s3.hex", expected_peak);
+    $readmemh("tests/cases/clamp_transmit.hex", transmit_words, 15360);
+    $readmemh("tests/cases/expected_clamp_s3.hex", expected_clamp);
 
     missing = 0;
     foreach (transmit_words[i])
@@ -166,7 +197,11 @@ module pulse_compressor_tb;
     foreach (chirp_a[i])
       missing += int'(chirp_a[i][32]) + int'(chirp_b[i][32]);
     foreach (expected_a[i])
-      missing += int'(expected_a[i][16]) + int'(expected_b[i][16]);
+      missing += int'(expected_a[i][16]) + int'(expected_b[i][16])
+                 + int'(expected_a_s1[i][16]) + int'(expected_a_s2[i][16]) + int'(expected_a_s3[i][16])
+                 + int'(expected_b_s1[i][16]) + int'(expected_b_s2[i][16]) + int'(expected_b_s3[i][16]);
+    foreach (expected_peak[i])
+      missing += int'(expected_peak[i][16]) + int'(expected_clamp[i][16]);
     if (missing != 0)
       fail($sformatf("%0d lines of the test cases are missing", missing));
   endtask
@@ -176,14 +211,30 @@ module pulse_compressor_tb;
       0: return 5;
       1: return 18;
       2: return 31;
+      PEAK: return 12;
+      CLAMP: return 20;
       default: return 0;
     endcase
   endfunction
 
-  function automatic logic [15:0] expected_sample(bit set, int t, int trace, int n);
+  // The peak and clamp transmits have one expected file each, at GAIN 5 and INVERSE_SCALE 3.
+  function automatic logic [15:0] expected_sample(bit set, int t, int trace, int n, int scale = 0);
     int index;
+    if (t == PEAK)
+      return expected_peak[trace * 256 + n][15:0];
+    if (t == CLAMP)
+      return expected_clamp[trace * 256 + n][15:0];
     index = ((t * 32) + trace) * 256 + n;
-    return set ? expected_b[index][15:0] : expected_a[index][15:0];
+    case ({set, 2'(scale)})
+      3'b000:  return expected_a[index][15:0];
+      3'b001:  return expected_a_s1[index][15:0];
+      3'b010:  return expected_a_s2[index][15:0];
+      3'b011:  return expected_a_s3[index][15:0];
+      3'b100:  return expected_b[index][15:0];
+      3'b101:  return expected_b_s1[index][15:0];
+      3'b110:  return expected_b_s2[index][15:0];
+      default: return expected_b_s3[index][15:0];
+    endcase
   endfunction
 
   // Capture memory model
@@ -225,6 +276,27 @@ module pulse_compressor_tb;
   logic        status_valid_last = 1'b0;
   logic        status_ready_last = 1'b0;
   logic [15:0] status_data_last = '0;
+  longint      status_offer_edge = -1;
+  logic [15:0] status_offer_word = '0;
+  int          status_withdrawn = 0;
+  bit          status_reset_watch = 1'b0;
+
+  // Sink rhythms, and the words taken under them with the edge and wait of each
+  localparam int SINK_FREE = 0;
+  localparam int SINK_ALTERNATE = 1;
+  localparam int SINK_REGISTERED = 2;
+  localparam int STATUS_WAIT_BOUND = 8;
+  localparam int RHYTHM_WINDOW = 300;
+  localparam int RHYTHM_TAIL = 2000;
+
+  int          status_sink = SINK_FREE;
+  bit          sink_started = 1'b0;
+  bit          sink_in_step = 1'b1;
+  bit          sink_phase = 1'b0;
+  longint      sink_start_edge = 0;
+  logic [15:0] rhythm_words [$];
+  longint      rhythm_edges [$];
+  int          rhythm_waits [$];
 
   function automatic void push_word(logic [31:0] data, bit last);
     link_words.push_back({link_first, last, data});
@@ -333,17 +405,66 @@ module pulse_compressor_tb;
       cap_data = 32'(random_below(32'h7fff_ffff));
     end
 
-    // Status words
+    // Status words. A word not taken must stay offered, and only a link reset may drop it, up to a few
+    // edges after the pin rises.
     if (status_armed && status_valid_last === 1'b1 && status_ready_last) begin
       status_seen.push_back(status_data_last);
       if (status_data_last[15:12] == 4'h8 && !status_loss_allowed)
         fail("status word 0x8: status words were lost");
+      if (status_sink != SINK_FREE) begin
+        rhythm_words.push_back(status_data_last);
+        rhythm_edges.push_back(acq_edge);
+        rhythm_waits.push_back(int'(acq_edge - (status_offer_edge > sink_start_edge ? status_offer_edge
+                                                                                     : sink_start_edge)));
+      end
+      status_offer_edge = -1;
+    end else if (status_armed && status_valid_last === 1'b1 && acq_low_count == 0 && acq_high_count > 3
+                 && (sts_valid !== 1'b1 || sts_data !== status_data_last)) begin
+      status_withdrawn++;
+      if (status_withdrawn == 1)
+        fail($sformatf("status word %04h withdrawn before it was taken (sts_valid %b, sts_data %04h)",
+                       status_data_last, sts_valid, sts_data));
     end
     if (status_armed && link_in_reset && (sts_valid !== 1'b0 || cap_credit !== 1'b0))
       fail("sts_valid or cap_credit high while the link is in reset");
+
+    // The local reset is asserted at the second edge after the first that samples the pin low, so words
+    // may still move up to that edge. Seen here, the window runs from the third low count to the third
+    // high count, which is the first cycle after the release.
+    if (status_reset_watch && sts_valid !== 1'b0) begin
+      if (acq_low_count >= 3 || (acq_high_count >= 1 && acq_high_count <= 2 && acq_reset_length >= 4))
+        fail($sformatf("sts_valid high with word %04h while the link's local reset is asserted", sts_data));
+      else if (acq_high_count == 3 && acq_reset_length >= 4)
+        fail($sformatf("sts_valid high with word %04h in the first clk_acq cycle after the link's local reset",
+                       sts_data));
+    end
+
+    // A word's wait counts from its first offer, and a word offered again after a withdrawal keeps it.
+    if (acq_low_count > 0)
+      status_offer_edge = -1;
+    else if (sts_valid === 1'b1 && (status_offer_edge < 0 || sts_data !== status_offer_word)) begin
+      status_offer_edge = acq_edge;
+      status_offer_word = sts_data;
+    end
+
+    // Sink
     if (status_hold)
       sts_ready = 1'b0;
-    else
+    else if (status_sink == SINK_ALTERNATE) begin
+      if (!sink_started && sts_valid === 1'b1) begin
+        sink_started = 1'b1;
+        sink_start_edge = acq_edge;
+        sink_phase = sink_in_step;
+      end
+      sts_ready = sink_started && sink_phase;
+      sink_phase = !sink_phase;
+    end else if (status_sink == SINK_REGISTERED) begin
+      if (!sink_started) begin
+        sink_started = 1'b1;
+        sink_start_edge = acq_edge;
+      end
+      sts_ready = status_valid_last === 1'b1;
+    end else
       sts_ready = status_backpressure ? random_below(100) < 60 : 1'b1;
     status_valid_last = sts_valid;
     status_data_last = sts_data;
@@ -366,16 +487,18 @@ module pulse_compressor_tb;
     logic        quiet;
   } accepted_t;
 
-  // Pairs from first_other on were compressed with the other chirp and gain.
+  // Pairs from first_other on were compressed with the other chirp and gain. Bits 2p + 1 and 2p of
+  // scales give the INVERSE_SCALE of pair p.
   typedef struct packed {
-    logic [1:0] t;
-    logic       set;
-    logic [4:0] first_other;
+    logic [2:0]  t;
+    logic        set;
+    logic [4:0]  first_other;
+    logic [31:0] scales;
   } handover_t;
 
   typedef struct packed {
     logic       sel;
-    logic [1:0] t;
+    logic [2:0] t;
     logic       set;
   } held_t;
 
@@ -412,6 +535,9 @@ module pulse_compressor_tb;
   longint      job_accept_edge [int];
   int          watch_job = -1;
   int          watch_latencies [$];
+
+  int          peak_job = -1;
+  int          peak_magnitude = 0;
 
   int          pairs_pending = 0;
   longint      quiet_after = 0;
@@ -461,18 +587,21 @@ module pulse_compressor_tb;
   endfunction
 
   // Lane N reads the traces whose two low bits are N, so the four lanes hit four banks in every cycle.
-  function automatic void read_transmit(bit buffer, int t, bit set, bit release_after, int first_other = 16);
+  function automatic void read_transmit(bit buffer, int t, bit set, bit release_after, int first_other = 16,
+                                        logic [31:0] scales = '0);
     int job;
     int trace;
     int n;
     bit trace_set;
+    int scale;
     job = new_job(8192, release_after);
     for (int k = 0; k < 2048; k++)
       for (int lane = 0; lane < 4; lane++) begin
         trace = lane + 4 * (k / 256);
         n = k % 256;
         trace_set = trace / 2 < first_other ? set : !set;
-        lane_todo[lane].push_back(make_request(buffer, trace, n, expected_sample(trace_set, t, trace, n), job));
+        scale = int'(scales[trace / 2 * 2 +: 2]);
+        lane_todo[lane].push_back(make_request(buffer, trace, n, expected_sample(trace_set, t, trace, n, scale), job));
       end
   endfunction
 
@@ -496,6 +625,7 @@ module pulse_compressor_tb;
     int        latency;
     longint    grant;
     accepted_t entry;
+    int        magnitude;
     request_t  head;
     handover_t handover;
     held_t     holding;
@@ -571,6 +701,13 @@ module pulse_compressor_tb;
                            lane, entry.request.addr, latency, LANE_WAIT_BOUND));
           if (int'(entry.request.job) == watch_job)
             watch_latencies.push_back(latency);
+          if (int'(entry.request.job) == peak_job) begin
+            magnitude = int'($signed(rsp_data[lane]));
+            if (magnitude < 0)
+              magnitude = -magnitude;
+            if (magnitude > peak_magnitude)
+              peak_magnitude = magnitude;
+          end
           responses_total++;
           if (rate_armed) begin
             if (rate_start < 0)
@@ -612,7 +749,8 @@ module pulse_compressor_tb;
         held.push_back(holding);
         pairs_pending -= 16;
         if (auto_read)
-          read_transmit(pix_buf_sel, int'(handover.t), handover.set, auto_release, int'(handover.first_other));
+          read_transmit(pix_buf_sel, int'(handover.t), handover.set, auto_release, int'(handover.first_other),
+                        handover.scales);
       end
     end
     ready_last = lanes_armed && pix_buf_ready === 1'b1;
@@ -668,11 +806,21 @@ module pulse_compressor_tb;
   end
 
   // Packets
-  int pair_last_word [64];
+  int          pair_last_word [96];
+  int          start_scale = 0;
+  logic [1:0]  scale_next = 2'd0;
+  logic [31:0] pair_scales = '0;
 
   function automatic void push_register(int address, int value);
     push_word({4'h2, 4'h0, 8'(address), 16'(value)}, 1'b1);
-    status_expect.push_back(address <= 1 ? 16'h6000 | 16'(address) : 16'h4000 | 16'(address));
+    status_expect.push_back(address <= 2 ? 16'h6000 | 16'(address) : 16'h4000 | 16'(address));
+  endfunction
+
+  // Pairs pushed after this write are computed with the new setting. Data bits 15:2 are not part of
+  // INVERSE_SCALE, so every write sets some of them to show that they are ignored.
+  function automatic void push_scale(int scale, logic [13:0] ignored);
+    push_register(2, {ignored, 2'(scale)});
+    scale_next = 2'(scale);
   endfunction
 
   // A length below 256 makes a short packet.
@@ -698,6 +846,7 @@ module pulse_compressor_tb;
     for (int k = 0; k < words; k++)
       push_word(transmit_words[((t * 16) + p) * 192 + k][31:0], extra == 0 && k == words - 1);
     pair_last_word[t * 16 + p] = link_pushed;
+    pair_scales[2 * p +: 2] = scale_next;
     for (int e = 0; e < extra; e++)
       push_word(32'(random_below(32'h7fff_ffff)), e == extra - 1);
     quiet_after = core_edge + 3000;
@@ -707,9 +856,10 @@ module pulse_compressor_tb;
   function automatic void expect_transmit(int t, bit set, int first_other);
     handover_t handover;
     pairs_pending += 16;
-    handover.t = 2'(t);
+    handover.t = 3'(t);
     handover.set = set;
     handover.first_other = 5'(first_other);
+    handover.scales = pair_scales;
     handover_expect.push_back(handover);
   endfunction
 
@@ -839,7 +989,7 @@ module pulse_compressor_tb;
   endtask
 
   // Resets
-  task automatic start_run(bit late);
+  task automatic release_resets(bit late);
     link_late = late;
     repeat (6) @(negedge clk_acq);
     lanes_armed = 1'b1;
@@ -851,8 +1001,14 @@ module pulse_compressor_tb;
     #0.2;
     rst_core_n = 1'b1;
     repeat (12) @(negedge clk_acq);
+  endtask
+
+  task automatic start_run(bit late);
+    release_resets(late);
     push_register(0, 2);
     push_chirp(1'b0, 256);
+    if (start_scale != 0)
+      push_scale(start_scale, 14'h2b5c);
     checkpoint("configuration");
   endtask
 
@@ -866,6 +1022,7 @@ module pulse_compressor_tb;
     #0.2;
     rst_core_n = 1'b0;
     link_hold = 1'b1;
+    scale_next = 2'd0;
     wait_core(6);
     job = new_job(1, 1'b0);
     request = make_request(addr[13], int'(addr[12:8]), int'(addr[7:0]), expected, job);
@@ -997,6 +1154,25 @@ module pulse_compressor_tb;
     if (rate_count != 4 * RATE_WINDOW)
       fail($sformatf("%0d responses in %0d cycles, expected %0d", rate_count, RATE_WINDOW, 4 * RATE_WINDOW));
     checkpoint("one transmit");
+
+    // Peak transmit at GAIN 5 and INVERSE_SCALE 3
+    push_register(0, 5);
+    push_scale(3, 14'h3ffc);
+    push_transmit(PEAK, 1'b0);
+    wait_handovers(2);
+    read_transmit(1'b1, PEAK, 1'b0, 1'b1);
+    peak_job = job_count;
+    wait_reads();
+    $display("FIGURE compressed_peak %0d", peak_magnitude);
+    checkpoint("peak transmit");
+
+    // Clamp transmit at the same settings. Each of the four outputs of the span 1, 2 and 4 stages
+    // clamps above and below, so a clamp to the wrong limit shows in the stored samples.
+    push_transmit(CLAMP, 1'b0);
+    wait_handovers(3);
+    read_transmit(1'b0, CLAMP, 1'b0, 1'b1);
+    wait_reads();
+    checkpoint("clamp transmit");
   endtask
 
   task automatic run_stalls(int seed);
@@ -1081,6 +1257,39 @@ module pulse_compressor_tb;
     wait_handovers(3);
     wait_reads();
     checkpoint("reload inside a transmit");
+
+    // INVERSE_SCALE 1, 2 and 3 with chirp B, each write right after pair 15 of the transmit before.
+    // Pair 4 of transmit 3 clamps in the unhalved stages at settings 1 and 2, and pair 14 of
+    // transmit 2 at setting 3.
+    push_register(0, 4);
+    push_chirp(1'b1, 256);
+    push_scale(1, 14'h1e5a);
+    push_transmit(3, 1'b1);
+    push_scale(2, 14'h3cb4);
+    push_transmit(3, 1'b1);
+    push_scale(3, 14'h1b0e);
+    push_transmit(2, 1'b1);
+    wait_handovers(6);
+    wait_reads();
+    checkpoint("INVERSE_SCALE between transmits");
+
+    // The first write follows pair 4 straight away, so it is at the FIFO head when pair 4's frame
+    // ends. The second comes after a pause, once the chain waits at a frame boundary with pairs 9 and
+    // 10 inside. Each must wait for the chain to drain, so pairs 0 to 4 keep setting 3, 5 to 10 get
+    // setting 1 and 11 to 15 setting 2. Pair 4 clamps most at setting 3.
+    for (int p = 0; p < 5; p++)
+      void'(push_pair(3, p, 192, 0));
+    push_scale(1, 14'h0aa8);
+    for (int p = 5; p < 11; p++)
+      void'(push_pair(3, p, 192, 0));
+    pause_next(400);
+    push_scale(2, 14'h3551);
+    for (int p = 11; p < 16; p++)
+      void'(push_pair(3, p, 192, 0));
+    expect_transmit(3, 1'b1, 16);
+    wait_handovers(7);
+    wait_reads();
+    checkpoint("INVERSE_SCALE inside a transmit");
   endtask
 
   task automatic run_core_reset();
@@ -1089,6 +1298,7 @@ module pulse_compressor_tb;
     auto_read = 1'b1;
     auto_release = 1'b0;
     start_run(1'b0);
+    push_scale(2, 14'h2a55);
     push_transmit(0, 1'b0);
     wait_handovers(1);
     wait_reads();
@@ -1098,9 +1308,10 @@ module pulse_compressor_tb;
       fail($sformatf("the capture memory holds %0d credits on an idle link, expected 32", link_credits));
     checkpoint("first transmit");
 
-    // Between packets, the register write is the first word after the reset
+    // Between packets, the register write is the first word after the reset. INVERSE_SCALE was 2 and
+    // is not written again, so the next transmit must be computed at setting 0.
     fork
-      pulse_core_reset(0, {1'b0, 5'd3, 8'd17}, expected_sample(1'b0, 0, 3, 17));
+      pulse_core_reset(0, {1'b0, 5'd3, 8'd17}, expected_sample(1'b0, 0, 3, 17, 2));
       begin
         wait_core(3);
         push_register(0, 2);
@@ -1112,14 +1323,22 @@ module pulse_compressor_tb;
     wait_reads();
     checkpoint("reset between packets");
 
-    // In mid-traffic, the reset cuts pair 5 and the rest of that transmit meets no valid chirp
+    // In mid-traffic, the reset cuts pair 5 and the rest of that transmit meets no valid chirp. The
+    // write behind its pair 8 is still ahead in the link, so it must take effect after the reset.
     release_pending++;
+    push_scale(1, 14'h3fff);
     push_transmit(2, 1'b0);
     header = link_pushed + 5 * 193 + 1;
-    push_transmit(3, 1'b0);
+    for (int p = 0; p < 9; p++)
+      void'(push_pair(3, p, 192, 0));
+    push_scale(3, 14'h1234);
+    for (int p = 9; p < 16; p++)
+      void'(push_pair(3, p, 192, 0));
+    expect_transmit(3, 1'b0, 16);
     wait_handovers(3);
     wait_words_taken(header + 100);
-    pulse_core_reset(1, {1'b1, 5'd9, 8'd200}, expected_sample(1'b0, 2, 9, 200));
+    pulse_core_reset(1, {1'b1, 5'd9, 8'd200}, expected_sample(1'b0, 2, 9, 200, 1));
+    scale_next = 2'd3;
     for (int p = 6; p < 16; p++)
       status_expect.push_back(16'h5000 | 16'(p));
     push_register(0, 2);
@@ -1128,6 +1347,21 @@ module pulse_compressor_tb;
     wait_handovers(4);
     wait_reads();
     checkpoint("reset in mid-traffic");
+
+    // Between packets again, now with a write of INVERSE_SCALE as the first word after the reset
+    fork
+      pulse_core_reset(2, {1'b0, 5'd22, 8'd131}, expected_sample(1'b0, 0, 22, 131, 3));
+      begin
+        wait_core(3);
+        push_scale(2, 14'h15a3);
+        push_register(0, 2);
+        push_chirp(1'b0, 256);
+      end
+    join
+    push_transmit(1, 1'b0);
+    wait_handovers(5);
+    wait_reads();
+    checkpoint("INVERSE_SCALE written first after a reset");
   endtask
 
   task automatic run_link_reset();
@@ -1135,12 +1369,14 @@ module pulse_compressor_tb;
 
     auto_read = 1'b1;
     auto_release = 1'b0;
-    start_run(1'b0);
-    push_transmit(0, 1'b0);
-    wait_handovers(1);
-    wait_reads();
-    checkpoint("first transmit");
+    status_hold = 1'b1;
+    release_resets(1'b0);
 
+    // The rhythm phase leaves transmit 0 held in buffer 0
+    run_status_rhythm();
+
+    // INVERSE_SCALE 2 from here on, which the link resets must leave
+    push_scale(2, 14'h0c3c);
     header = link_pushed + 5 * 193 + 1;
     push_transmit(1, 1'b0);
     wait_words_taken(header + 100);
@@ -1164,12 +1400,104 @@ module pulse_compressor_tb;
     wait_handovers(2);
     wait_reads();
     checkpoint("transmit after the link reset");
+
+    // Between packets, with no transmit in progress. The write is queued as the pin rises, so it
+    // answers the first credit returned.
+    fork
+      pulse_link_reset();
+      begin
+        @(posedge rst_acq_n);
+        push_scale(3, 14'h2d2d);
+      end
+    join
+    push_transmit(3, 1'b0);
+    wait_handovers(3);
+    wait_reads();
+    checkpoint("INVERSE_SCALE written first after a link reset");
+
+    run_status_link_reset();
+  endtask
+
+  function automatic bit same_words(logic [15:0] seen [$], logic [15:0] expected [$]);
+    if (seen.size() != expected.size())
+      return 1'b0;
+    foreach (seen[i])
+      if (seen[i] !== expected[i])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Six words wait with sts_ready low, and the sink raises it as rst_acq_n falls and keeps it high.
+  // The words taken before the local reset is asserted must be the first of the six, and the rest are
+  // lost with no type 0x8 word.
+  task automatic run_status_link_reset();
+    logic [15:0] queued [$];
+    logic [15:0] moved [$];
+    logic [15:0] after [$];
+    bit          same;
+
+    status_hold = 1'b1;
+    for (int a = 8'h20; a < 8'h26; a++) begin
+      push_register(a, 16'h0);
+      queued.push_back(16'h4000 | 16'(a));
+    end
+    wait_link_sent();
+    wait_core(300);
+    status_expect.delete();
+    if (status_seen.size() != 0)
+      fail($sformatf("status words%s taken while sts_ready was low", word_list(status_seen)));
+    status_seen.delete();
+
+    status_reset_watch = 1'b1;
+    @(negedge clk_acq);
+    #0.5;
+    status_hold = 1'b0;
+    fork
+      pulse_link_reset();
+      begin
+        @(posedge rst_acq_n);
+        moved = status_seen;
+        status_seen.delete();
+      end
+    join
+    same = moved.size() <= queued.size();
+    foreach (moved[i])
+      if (same && moved[i] !== queued[i])
+        same = 1'b0;
+    if (!same)
+      fail($sformatf("status words%s taken while rst_acq_n was low, expected the first of%s", word_list(moved),
+                     word_list(queued)));
+    else
+      $display("link reset with %0d status words queued: %0d taken before the local reset:%s", queued.size(),
+               moved.size(), word_list(moved));
+
+    // Words made after the reset
+    for (int a = 8'h26; a < 8'h2a; a++) begin
+      push_register(a, 16'h0);
+      after.push_back(16'h4000 | 16'(a));
+    end
+    wait_link_sent();
+    wait_core(400);
+    status_reset_watch = 1'b0;
+    if (!same_words(status_seen, after))
+      fail($sformatf("status words after the link reset:%s, expected%s", word_list(status_seen),
+                     word_list(after)));
+    else
+      $display("status words after the link reset:%s", word_list(status_seen));
+    status_seen.delete();
+    status_expect.delete();
   endtask
 
   task automatic run_malformed();
+    int near_scale [] = '{8'h03, 8'h06, 8'h0a, 8'h42, 8'h82};
+
     auto_read = 1'b1;
     auto_release = 1'b1;
-    start_run(1'b0);
+    release_resets(1'b0);
+    run_skipped_packets();
+
+    // The phases below count their handovers from here
+    handover_total = 0;
 
     // Short pair 4
     for (int p = 0; p < 4; p++)
@@ -1201,8 +1529,11 @@ module pulse_compressor_tb;
     status_expect.push_back(16'h2200 | 16'(tx_of(3)));
     checkpoint("pair out of sequence");
 
-    // Unknown register, and an error masked by STATUS_MASK
+    // Unknown registers, and an error masked by STATUS_MASK. Each address differs from INVERSE_SCALE's
+    // in one bit and is written with 3, so the transmits below show that none of them reached it.
     push_register(5, 16'h1234);
+    foreach (near_scale[i])
+      push_register(near_scale[i], 16'h0003);
     push_register(1, 16'h000b);
     void'(push_pair(0, 0, 192, 0));
     push_unknown(4'h0, 3);
@@ -1398,6 +1729,145 @@ module pulse_compressor_tb;
     checkpoint("transmit after the chirp is loaded");
   endtask
 
+  // Four writes to unknown registers, each queued as a type 0x4 word while the sink holds sts_ready low
+  task automatic queue_unknown_writes(int first, output logic [15:0] words [$]);
+    status_hold = 1'b1;
+    words.delete();
+    for (int a = first; a < first + 4; a++) begin
+      push_register(a, 16'h0);
+      words.push_back(16'h4000 | 16'(a));
+    end
+    wait_link_sent();
+    wait_core(300);
+  endtask
+
+  task automatic check_rhythm_waits(string phase);
+    foreach (rhythm_words[i])
+      if (rhythm_waits[i] > STATUS_WAIT_BOUND)
+        fail($sformatf("%s: status word %04h taken %0d cycles after its offer, more than %0d", phase,
+                       rhythm_words[i], rhythm_waits[i], STATUS_WAIT_BOUND));
+  endtask
+
+  // The queued words must all be taken in the first cycles of the rhythm, once each, and nothing else
+  // in the long tail after.
+  task automatic sink_rhythm(string phase, int sink, bit in_step, logic [15:0] words [$]);
+    int    waited;
+    int    in_window;
+    int    count [int];
+    int    word;
+    string taken;
+
+    rhythm_words.delete();
+    rhythm_edges.delete();
+    rhythm_waits.delete();
+    sink_started = 1'b0;
+    sink_in_step = in_step;
+    status_sink = sink;
+    status_hold = 1'b0;
+    waited = 0;
+    while (!sink_started && waited < 100) begin
+      @(negedge clk_acq);
+      waited++;
+    end
+    if (!sink_started)
+      fail($sformatf("%s: no status word offered", phase));
+    repeat (RHYTHM_WINDOW + RHYTHM_TAIL + 1) @(negedge clk_acq);
+
+    in_window = 0;
+    taken = "";
+    foreach (rhythm_words[i]) begin
+      word = int'(rhythm_words[i]);
+      if (!count.exists(word))
+        count[word] = 0;
+      count[word]++;
+      if (rhythm_edges[i] - sink_start_edge <= RHYTHM_WINDOW)
+        in_window++;
+      taken = {taken, $sformatf(" %04h (edge %0d, wait %0d)", rhythm_words[i], rhythm_edges[i] - sink_start_edge,
+                                rhythm_waits[i])};
+    end
+    $display("%s: %0d of %0d words in %0d cycles, %0d in %0d:%s", phase, in_window, words.size(), RHYTHM_WINDOW,
+             rhythm_words.size(), RHYTHM_WINDOW + RHYTHM_TAIL, taken);
+    if (in_window != words.size())
+      fail($sformatf("%s: %0d of %0d status words taken in the first %0d cycles", phase, in_window, words.size(),
+                     RHYTHM_WINDOW));
+    foreach (words[i])
+      if (!count.exists(int'(words[i])))
+        fail($sformatf("%s: status word %04h never taken", phase, words[i]));
+    foreach (count[key])
+      if (count[key] > 1)
+        fail($sformatf("%s: status word %04h taken %0d times", phase, 16'(key), count[key]));
+    if (rhythm_words.size() != words.size())
+      fail($sformatf("%s: %0d status words taken, expected %0d", phase, rhythm_words.size(), words.size()));
+    check_rhythm_waits(phase);
+  endtask
+
+  // Starts with no chirp loaded and ends with transmit 0 handed over, computed with chirp A at GAIN 2
+  task automatic run_status_rhythm();
+    logic [15:0] words [$];
+
+    // sts_ready high in every other cycle, from the first cycle that offers a word
+    queue_unknown_writes(3, words);
+    sink_rhythm("ready in step with the first offer", SINK_ALTERNATE, 1'b1, words);
+    status_sink = SINK_FREE;
+    checkpoint("ready in step with the first offer");
+
+    // The same one cycle later
+    queue_unknown_writes(7, words);
+    sink_rhythm("ready one cycle after the first offer", SINK_ALTERNATE, 1'b0, words);
+    status_sink = SINK_FREE;
+    checkpoint("ready one cycle after the first offer");
+
+    // A sink that raises sts_ready in the cycle after it sees sts_valid
+    queue_unknown_writes(11, words);
+    sink_rhythm("registered ready", SINK_REGISTERED, 1'b0, words);
+    checkpoint("registered ready");
+
+    // The registered sink stays for the configuration and a transmit
+    rhythm_words.delete();
+    rhythm_edges.delete();
+    rhythm_waits.delete();
+    push_register(0, 2);
+    push_chirp(1'b0, 256);
+    push_transmit(0, 1'b0);
+    wait_handovers(1);
+    wait_reads();
+    checkpoint("transmit, registered ready");
+    check_rhythm_waits("transmit, registered ready");
+    $display("transmit, registered ready:%s", word_list(rhythm_words));
+    status_sink = SINK_FREE;
+  endtask
+
+  // Sample packets that the framer skips are checked for length like any other. The phase starts with
+  // no chirp loaded and ends with transmit 0 handed over, computed with chirp A at GAIN 2.
+  task automatic run_skipped_packets();
+    // Short pair 0 with no chirp loaded, then the chirp
+    void'(push_pair(1, 0, 99, 0));
+    status_expect.push_back(16'h5000 | 16'(tx_of(1) << 4));
+    status_expect.push_back(16'h3000);
+    push_chirp(1'b0, 256);
+    checkpoint("short sample packet with no chirp");
+
+    // Short pair 5 and long pair 6 with no transmit in progress
+    void'(push_pair(2, 5, 99, 0));
+    void'(push_pair(2, 6, 192, 1));
+    status_expect.push_back(16'h3000);
+    status_expect.push_back(16'h3100);
+    checkpoint("short and long sample packets with no transmit in progress");
+
+    // Short pair 9 after pairs 0 and 1, then a register write and a transmit straight behind it. The
+    // discarded transmit took buffer 0, so the next one must fill it again.
+    void'(push_pair(3, 0, 192, 0));
+    void'(push_pair(3, 1, 192, 0));
+    void'(push_pair(3, 9, 99, 0));
+    status_expect.push_back(16'h2200 | 16'(tx_of(3)));
+    status_expect.push_back(16'h3000);
+    push_register(0, 2);
+    push_transmit(0, 1'b0);
+    wait_handovers(1);
+    wait_reads();
+    checkpoint("short pair out of sequence, then a transmit");
+  endtask
+
   // Main
   initial begin
     string test;
@@ -1412,8 +1882,10 @@ module pulse_compressor_tb;
       test = "workload";
     if ($value$plusargs("seed=%d", seed))
       random_state = random_state ^ (longint'(seed) * 64'h2545_f491_4f6c_dd1d);
+    if (!$value$plusargs("scale=%d", start_scale))
+      start_scale = 0;
     load_cases();
-    $display("test %s, seed %0d, clk_core %0.3f ns", test, seed, core_period);
+    $display("test %s, seed %0d, INVERSE_SCALE %0d, clk_core %0.3f ns", test, seed, start_scale, core_period);
 
     case (test)
       "workload":     run_workload();
@@ -1436,6 +1908,8 @@ module pulse_compressor_tb;
     if (clean_count == 0)
       fail("no conflict-free read was measured");
     $display("reads: %0d responses, %0d conflict-free, longest latency %0d", responses_total, clean_count, latency_max);
+    if (status_withdrawn > 0)
+      $display("%0d status words withdrawn before they were taken", status_withdrawn);
     $display("FIGURE read_latency %0d", clean_max);
     finish_run();
   end

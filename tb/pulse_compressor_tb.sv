@@ -1495,6 +1495,7 @@ module pulse_compressor_tb;
     auto_release = 1'b1;
     release_resets(1'b0);
     run_skipped_packets();
+    run_header_only();
 
     // The phases below count their handovers from here
     handover_total = 0;
@@ -1866,6 +1867,26 @@ module pulse_compressor_tb;
     wait_handovers(1);
     wait_reads();
     checkpoint("short pair out of sequence, then a transmit");
+  endtask
+
+  // A sample header that carries cap_last is a short packet of one word, reported before the framer
+  // judges its pair. The phase follows transmit 0 in buffer 0 and ends with transmit 2 in buffer 1.
+  task automatic run_header_only();
+    // Pair 0 with no transmit in progress
+    push_word({4'h1, 19'h0, 5'(tx_of(2)), 4'd0}, 1'b1);
+    status_expect.push_back(16'h3000);
+    checkpoint("header-only sample packet with no transmit in progress");
+
+    // Pair 9 after pairs 0 and 1, then a transmit
+    void'(push_pair(1, 0, 192, 0));
+    void'(push_pair(1, 1, 192, 0));
+    push_word({4'h1, 19'h0, 5'(tx_of(1)), 4'd9}, 1'b1);
+    status_expect.push_back(16'h3000);
+    status_expect.push_back(16'h2100 | 16'(tx_of(1)));
+    push_transmit(2, 1'b0);
+    wait_handovers(2);
+    wait_reads();
+    checkpoint("header-only pair out of sequence, then a transmit");
   endtask
 
   // Main

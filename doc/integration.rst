@@ -103,22 +103,22 @@ Scan
 
 Scan is full, in eight chains stitched in placement order. Seven are on ``clk_core`` and one on ``clk_acq``, so no chain crosses a domain. All chains start and end at the west edge, and each ``scan_out`` is driven by a buffer beside the chain's last flip-flop. In ``shift`` mode the tester holds ``scan_en`` and ``test_mode`` at 1 and drives both clocks at 25 MHz. ``scan_en`` is also the test enable of every clock gate, and ``test_mode`` takes each local reset straight from its pin, so the tester holds both reset pins high while it shifts. In functional mode the chip holds ``scan_en`` and ``test_mode`` at 0. Sign-off times the modes ``func`` and ``shift``. A capture cycle, with ``test_mode`` at 1 and ``scan_en`` at 0, is not timed as a separate mode.
 
-.. table:: Scan chains, release run of commit 4950d56 (runs/2026-12-21-release-1.0.rst)
+.. table:: Scan chains, release 1.2 at placement (runs/2026-12-23-release-1.2-layout.rst)
 
    =====  ===============  ================  ============  ==========
    Chain  Input            Output            Clock         Flip-flops
    =====  ===============  ================  ============  ==========
-   0      ``scan_in[0]``   ``scan_out[0]``   ``clk_core``  1,197
-   1      ``scan_in[1]``   ``scan_out[1]``   ``clk_core``  1,196
-   2      ``scan_in[2]``   ``scan_out[2]``   ``clk_core``  1,197
-   3      ``scan_in[3]``   ``scan_out[3]``   ``clk_core``  1,197
-   4      ``scan_in[4]``   ``scan_out[4]``   ``clk_core``  1,197
-   5      ``scan_in[5]``   ``scan_out[5]``   ``clk_core``  1,196
-   6      ``scan_in[6]``   ``scan_out[6]``   ``clk_core``  1,197
-   7      ``scan_in[7]``   ``scan_out[7]``   ``clk_acq``   1,197
+   0      ``scan_in[0]``   ``scan_out[0]``   ``clk_core``  1,199
+   1      ``scan_in[1]``   ``scan_out[1]``   ``clk_core``  1,199
+   2      ``scan_in[2]``   ``scan_out[2]``   ``clk_core``  1,199
+   3      ``scan_in[3]``   ``scan_out[3]``   ``clk_core``  1,200
+   4      ``scan_in[4]``   ``scan_out[4]``   ``clk_core``  1,199
+   5      ``scan_in[5]``   ``scan_out[5]``   ``clk_core``  1,199
+   6      ``scan_in[6]``   ``scan_out[6]``   ``clk_core``  1,199
+   7      ``scan_in[7]``   ``scan_out[7]``   ``clk_acq``   1,194
    =====  ===============  ================  ============  ==========
 
-The chain order is the build's ``scan_chains.txt``. The project's shift simulation pushed a pattern through all eight chains (9,574 flip-flops) of that run's final database without a mismatch.
+The chain order is handed over with the views as ``pulse_compressor_scan_chains.txt``. The chains hold 9,588 flip-flops, 14 more than release 1.0's, so a shift program of 1.0 or 1.1 does not fit. The project's shift simulation has not yet run on a release 1.2 database.
 
 Power
 -----
@@ -151,7 +151,7 @@ The drop is static, at 1.2 V with ideal supplies at the feed points and the powe
 Layers and keep-outs
 --------------------
 
-The block uses Metal1 to TopMetal1. Signals are routed on Metal2 to TopMetal1, and Metal1 carries only the cells and the row rails. Nothing of the block is on TopMetal2, and the abstract has no obstruction on it, so the chip's TopMetal2 may cross the whole outline. The abstract obstructs Metal1 to TopMetal1 from x 0 to 4284.96 um over the full height. That leaves the last 10.08 um of the outline at the east edge, beside the core, open in the abstract on all layers. The chip keeps its wiring on Metal1 to TopMetal1 off that strip as well, as for the rest of the outline.
+The block uses Metal1 to TopMetal1. Signals are routed on Metal2 to TopMetal1, and Metal1 carries only the cells and the row rails. Nothing of the block is on TopMetal2, and the abstract has no obstruction on it, so the chip's TopMetal2 may cross the whole outline. The abstract obstructs Metal1 to TopMetal1 over the whole outline, and the views check holds it to that.
 
 What the block's sign-off leaves to the chip
 --------------------------------------------
@@ -203,6 +203,7 @@ Each timing model is written from the functional constraints with propagated clo
    Constraints         ``pulse_compressor_shift.sdc``              none, mode ``shift``
    Pin order           ``pulse_compressor_pins.csv``               none
    Memory list         ``memories.txt``                            none
+   Scan chain order    ``pulse_compressor_scan_chains.txt``        none
    ==================  ==========================================  ================================
 
 The Liberty views model the ``func`` mode only. The SRAMs' BIST inputs are tied off inside the block and ``A_DLY`` is tied high.
@@ -213,27 +214,3 @@ Shift-mode timing
 The Liberty views are written with ``scan_en`` and ``test_mode`` held at 0, so none of their arcs describes shifting. The chip times ``shift`` in an analysis of that mode of its own, with the netlist view, each corner's SPEF view and ``views/pulse_compressor_shift.sdc``. That file runs both clocks at 40 ns and holds ``scan_en`` and ``test_mode`` at 1. The resets then reach their registers straight from the pins, so ``rst_core_n`` becomes a ``clk_core`` input with the 10 ns budget, and ``rst_acq_n`` keeps its 5 ns bound. The scan ports carry the same 10 ns input and output budgets as the other ports in this mode. The budgets count from register clock pins inside the block, which only the netlist resolves, so the file can't be applied to a Liberty model. With budgets of a quarter of the period, timing this mode on the netlist costs only run time.
 
 The memory list names every SRAM shape of the installed release with the number of instances that the block uses (four 1024x64, four 64x64 and one 256x32), and lists the withdrawn 2048x64 shape in a row of its own as left out.
-
-Release 1.1
------------
-
-Release 1.1 adds the control register ``INVERSE_SCALE`` (address 0x02, bits 1:0, reset 0), written by the register-write packet like ``GAIN`` and acknowledged by a type 0x6 status word. At 0 the block computes what release 1.0 computes. The specification gives its function (sections Control registers, Butterfly and Reference model) and the settings measured clear of clamps. The host writes it between transmits, and after a link reset writes it again unless its acknowledgement arrived.
-
-1.1 is a functional ECO on 1.0's routed database, and its ports, pin shapes, pin order and outline are those of release 1.0. Sign-off's frozen check holds them to the start database. Its abstract obstructs the whole outline on Metal1 to TopMetal1, so the strip at the east edge that 1.0's abstract left open is closed, and the views check holds the abstract to that. Release 1.1 is not signed off until its release run has passed. The figures below come from the ECO database of runs/2026-12-22-eco-1.1-timing.rst.
-
-The eight new registers join the scan chains, so 1.1's chains are longer than 1.0's, and a shift program of 1.0 does not fit. The chain order is handed over with the views as ``pulse_compressor_scan_chains.txt``.
-
-.. table:: Scan chains, ECO database of runs/2026-12-22-eco-1.1-timing.rst
-
-   =====  ============  ==========  ==============
-   Chain  Clock         Flip-flops  Against 1.0
-   =====  ============  ==========  ==============
-   0      ``clk_core``  1,197       same
-   1      ``clk_core``  1,196       same
-   2      ``clk_core``  1,199       2 more
-   3      ``clk_core``  1,199       2 more
-   4      ``clk_core``  1,197       same
-   5      ``clk_core``  1,200       4 more
-   6      ``clk_core``  1,197       same
-   7      ``clk_acq``   1,197       same
-   =====  ============  ==========  ==============

@@ -586,7 +586,7 @@ Budgets
 Store read path
 ~~~~~~~~~~~~~~~
 
-The store read binds the clock. At about 0.15 ns of clock slew and 10 fF of load the 1024x64 macro's slow access is 7.36 ns, or 7.73 ns with the 5% derate. The period of 9.524 ns, less 0.30 ns of uncertainty, that access and 0.3 ns of scan flip-flop setup, leaves 1.19 ns for the wire from DOUT and the skew between macro and register. The store's read registers are therefore to sit within about 50 um of their DOUT pins. The table gives the distance measured in release 1.0's routed database (``scripts/clock_report.tcl``, section Read registers, on the database that ``make eco`` builds), from each DOUT pin to the register that takes it, through buffers and read selects, along x plus y.
+The store read binds the clock. At about 0.15 ns of clock slew and 10 fF of load the 1024x64 macro's slow access is 7.36 ns, or 7.73 ns with the 5% derate. The period of 9.524 ns, less 0.30 ns of uncertainty, that access and 0.3 ns of scan flip-flop setup, leaves 1.19 ns for the wire from DOUT and the skew between macro and register. The store's read registers are therefore to sit within about 50 um of their DOUT pins. The table gives the distance measured in release 1.0's routed database (``scripts/clock_report.tcl``, section Read registers, on the database that ``make eco`` builds at commit 4950d56), from each DOUT pin to the register that takes it, through buffers and read selects, along x plus y.
 
 .. list-table::
    :header-rows: 1
@@ -607,7 +607,7 @@ The store read binds the clock. At about 0.15 ns of clock slew and 10 fF of load
      - 296.9 um (``A_DOUT[8]``)
      - 23 of 32
 
-So the store banks keep to the budget within about 3 um. The delay lines and the chirp memory do not, and their paths live on the 3.5 ns that the 64x64 and 256x32 macros leave after their access. In release 1.0 the chirp memory's ``A_DOUT[11]`` drove 70 fF of wire to its register, over the pin's limit, and the timing ECO buffers any such pin. A placement rule that keeps each read register within 50 um of its pin belongs to the next rebuild of the base database, not to the 1.1 ECO.
+So the store banks keep to the budget within about 3 um. The delay lines and the chirp memory do not, and their paths live on the 3.5 ns that the 64x64 and 256x32 macros leave after their access. In release 1.0 the chirp memory's ``A_DOUT[11]`` drove 70 fF of wire to its register, over the pin's limit, and the timing ECO buffers any such pin. The flow has no placement rule that keeps each read register within 50 um of its pin.
 
 The macro inputs have negative setup and a hold of up to 1.05 ns at the slow corner, so every macro's clock is built to arrive about 0.5 ns before the registers around it, which helps the read path and the input hold alike, and delay cells fix the hold that remains. The 64x64 and 256x32 macros leave about 3.5 ns after their access.
 

@@ -3,7 +3,7 @@ Runs
 
 Each run is named by its date and what it tried. Figures are at the slow corner (1.08 V, 125 C) with 5% OCV derates and 0.3 ns of setup uncertainty, from the flow's own timing report, with ideal clocks before the tree. Area is standard-cell area without the macros.
 
-``signoff.csv`` holds the figures of the last whole sign-off run with ``--record`` of each configuration: for ``pulse_compressor`` the second build of ``2026-12-21-clean-signoff.rst``, and for ``pulse_compressor_1_1`` run 6 of ``2026-12-22-eco-1.1-timing.rst``. The release run (``2026-12-21-release-1.0.rst``) compared its figures with it, and all 19 items of that comparison passed. It is generated: ``signoff run signoff/pulse_compressor.toml --record`` writes it, and ``make signoff`` runs that command.
+``signoff.csv`` holds the figures of the last whole sign-off run with ``--record`` of each configuration: for ``pulse_compressor`` the second build of ``2026-12-21-clean-signoff.rst``, and for ``pulse_compressor_1_1`` run 6 of ``2026-12-22-eco-1.1-timing.rst``. The release run (``2026-12-21-release-1.0.rst``) compared its figures with it, and all 19 items of that comparison passed. It is generated: ``signoff run signoff/pulse_compressor.toml --record`` writes it, and ``make signoff`` runs that command. Its ``pulse_compressor`` rows are release 1.0's until a whole sign-off run of release 1.2 records its own.
 
 .. list-table::
    :header-rows: 1
@@ -224,3 +224,12 @@ Each run is named by its date and what it tried. Figures are at the slow corner 
      - 0
      - pass (main, front-end and well tables)
      - 1,203,032
+   * - `2026-12-23 release 1.2 layout <2026-12-23-release-1.2-layout.rst>`_
+     - 7a4a5b7, ``make gds views``
+     - detailed route, second pass not finished (71 to 76 markers at iteration 59)
+     - +0.293 (global route)
+     - 0 (global route)
+     - +0.048 (fast, global route)
+     - 0
+     - not run
+     - 1,122,607 (placement)

@@ -1,7 +1,7 @@
 Release 1.2, first whole-flow layout
 ====================================
 
-Release 1.2 is release 1.1's function with the mends of the status stream and of skipped sample packets, in ``rtl/`` itself, so it is laid out by the whole flow and not as an ECO. The flow ran once in a clean clone of commit 7a4a5b7 (``make gds views``, 12 threads). The later commits up to f30a980 change only the bench and documents, so the build stands for them too. It did not reach the final database while this record was written.
+Release 1.2 is release 1.1's function with the mends of the status stream and of skipped sample packets, in ``rtl/`` itself, so it is laid out by the whole flow and not as an ECO. The flow ran once in a clean clone of commit 7a4a5b7 (``make gds views``, 12 threads). The later commits up to f30a980 change only the bench and documents, so the build stands for them too. It had reached the timing ECO's incremental route, not the final database, when this record was written.
 
 Stages
 ------
@@ -32,10 +32,24 @@ The first pass of the detailed router went from 20,422 markers to 25 after its 6
 
 Of the 41 markers, 27 touch ``VDD`` or ``VSS``. So the signal wires that climb to Metal5 and TopMetal1 over the delay-line channels meet the grid's straps there, which the global router does not see as overflow. The same RTL without the two mends, built to routing at 8 threads earlier in the day, ended its first pass with 4 markers, and release 1.0's clean run ended routing with 3 that its timing ECO's incremental route cleared (``2026-12-21-clean-signoff.rst``). The cells that ``INVERSE_SCALE`` adds in the inverse engine's first stages sit in the same channel, so we take the channels to be close to what the router can finish, with the outcome set by small changes of the placement.
 
+Routed result and timing ECO
+----------------------------
+
+The second pass ended at 57 markers, with 5 nets over the antenna limit, and the routed database timed as follows on the flow's nominal extraction and then on the timing ECO's own extraction at the slow corner:
+
+.. code-block:: text
+
+   route: 57 detailed-router markers
+   route: routed, setup WNS 0.904 ns TNS 0.000 ns (slow), hold WNS -0.004 ns (fast) 0.004 ns (slow)
+   eco: input routed, setup WNS 0.689 ns TNS 0.000 ns (slow), hold WNS -0.016 ns (fast) 0.016 ns (slow)
+   eco: 20 cells new, resized or moved, 36 nets routed again
+
+So timing is far from the problem, and the hold misses are of the size that the ECO's own repair closes. The ECO's incremental route started at 152 markers and was at 22 after 16 iterations, still falling by about one marker an iteration.
+
 Not run
 -------
 
-The flow's timing ECO, the views and every layout and timing check of sign-off are not run on this build, and neither are the project's own checks on a final database. What would follow if the markers stay after the timing ECO's incremental route is a placement change in those two channels, judged at global route and by the router's first pass, not a router setting.
+The flow's timing ECO, the views and every layout and timing check of sign-off are not run on this build, and neither are the project's own checks on a final database. If the markers stay after the timing ECO's incremental route, what follows is a placement change in those two channels, judged at global route and by the router's first pass, not a router setting.
 
 Function checks
 ---------------

@@ -226,10 +226,10 @@ Each run is named by its date and what it tried. Figures are at the slow corner 
      - 1,203,032
    * - `2026-12-23 release 1.2 layout <2026-12-23-release-1.2-layout.rst>`_
      - 7a4a5b7, ``make gds views``
-     - detailed route, second pass not finished (71 to 76 markers at iteration 59)
-     - +0.293 (global route)
-     - 0 (global route)
-     - +0.048 (fast, global route)
+     - routed with 57 markers; timing ECO's incremental route at 22 markers, not finished
+     - +0.689 (routed, slow extraction)
      - 0
-     - not run
+     - -0.016 (fast, routed, before the ECO's repair)
+     - 0
+     - 57 router markers, sign-off DRC not run
      - 1,122,607 (placement)

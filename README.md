@@ -14,7 +14,7 @@ Release 1.2 is **not signed off**. Its function passes sign-off's function and l
 
 Closed at commit f30a980: `signoff run signoff/pulse_compressor.toml --only lock,design,bench,coverage,mutants,size,crossings,faults` on the build of `runs/2026-12-23-release-1.2-layout.rst` passes lock, design, size, bench, coverage, mutants and faults. Its crossings check could not run, because it needs the final database, so that run ends `SIGNOFF FAIL` with crossings as an error and the layout checks not run. CI (`make ci`) passes on a clean clone of commit 36baac9, which has the same RTL.
 
-Open: the flow was run once from a clean checkout to the views (`make gds views`, 12 threads). Synthesis, floorplan, placement, the clock tree and global route finished with the figures below, and global route has no overflow. The detailed router was still at 71 to 76 markers late in its second pass when this record was written, with the markers in two places over the delay-line channels of the two engines (`runs/2026-12-23-release-1.2-layout.rst`). The layout checks, timing at the sign-off corners, DRC, LVS, IR drop, the views and the project's own checks on the final database are therefore not run. `signoff/pending` holds no row, because no whole sign-off run has given a miss to list.
+Open: the flow was run once from a clean checkout to the views (`make gds views`, 12 threads). Synthesis, floorplan, placement, the clock tree and global route finished with the figures below, and global route has no overflow. The detailed router ended its second pass with 57 markers, in two places over the delay-line channels of the two engines, and the timing ECO's incremental route had brought them to 22 and was still running when this record was written (`runs/2026-12-23-release-1.2-layout.rst`). Timing on the routed database's extraction is not the problem: setup +0.689 ns and hold -0.016 ns (fast) at the slow extraction before the ECO's repair. The layout checks, timing at the sign-off corners, DRC, LVS, IR drop, the views and the project's own checks on the final database are therefore not run. `signoff/pending` holds no row, because no whole sign-off run has given a miss to list.
 
 The figures below come from that build. Those from the flow's own timing are estimates at global route, on placement parasitics, and are not sign-off figures.
 
@@ -35,7 +35,8 @@ The figures below come from that build. Those from the flow's own timing are est
 | Setup at global route, slow corner, 5% OCV | estimate | +0.293 ns after repair | flow route log |
 | Hold at global route | estimate | +0.048 ns (fast), +0.091 ns (slow) after repair | flow route log |
 | Global route overflow | 0 | 0 | flow route log |
-| Detailed route | 0 markers | 76 markers in the second pass at iteration 58, not finished | flow route log |
+| Detailed route | 0 markers | 57 after the route stage, 22 after 16 iterations of the timing ECO's incremental route, not finished | flow route and ECO logs |
+| Setup and hold on the routed database, slow extraction, before the timing ECO's repair | estimate | setup +0.689 ns, hold -0.016 ns (fast), +0.016 ns (slow) | flow ECO log |
 | Scan chains | 8, none crossing a domain | 7 x 1,199 to 1,200 on `clk_core`, 1 x 1,194 on `clk_acq` (9,588 flip-flops), at placement | `build/pulse_compressor/scan_chains.txt` |
 | Sign-off at every corner and mode, DRC, LVS, IR, views | pass | not run | |
 

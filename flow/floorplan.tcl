@@ -72,7 +72,13 @@ odb::dbDoubleProperty_create $block floorplan_utilization $utilization
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
-make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+
+# TopMetal1 tracks keep the layer's own pitch of 3.28 um (1.64 width and spacing). At the
+# platform's 2.28 um, neighbouring tracks can't both carry a wire, yet the global router
+# counted each of them, and it sent 87 to 106 nets over each upper delay line on
+# TopMetal1 where the detailed router then ended in shorts against the straps. At 3.28 um
+# it sends 27 to 36 there and takes the rest round the macro ends on Metal4.
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
 # Macros

@@ -61,8 +61,10 @@ write_db $out/global_route.odb
 
 # Antennas
 # Each round reroutes the repaired nets. A fifth round stopped the global router with
-# GRT-0183 here, so three rounds are run and the detailed router's pass takes the rest.
-repair_antennas sg13g2_antennanp -iterations 3
+# GRT-0183 here, so three rounds are run. Diodes go in with a 30% ratio margin, because
+# each net that the detailed wires still break costs a second pass of the detailed router
+# (30 nets took it from 25 markers back to 868 and another 64 iterations).
+repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30
 check_placement -verbose
 global_connect
 

@@ -147,6 +147,27 @@ foreach line [split $capacitance_report "\n"] {
 }
 puts "eco: $buffered macro outputs buffered for capacitance"
 
+# Reset pin hold in the shift mode
+# Sign-off's shift mode times rst_core_n as a clk_core input with no outside delay, and
+# the reset synchronizer's first stage, on a late tap, missed hold from it by 17 ps at
+# the fast corner. The functional constraints check no hold from the pin, so no repair
+# here sees that path. A delay cell in front of the stage's D pin adds about 0.1 ns.
+set stages {}
+foreach inst [$block getInsts] {
+  if {[string match {u_core_reset.u_sync.stage1*} [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    lappend stages $inst
+  }
+}
+if {[llength $stages] != 1} {
+  puts "eco: expected one first stage of the core reset synchronizer, found [llength $stages]"
+  exit 1
+}
+set stage [lindex $stages 0]
+set data [$stage findITerm D]
+lassign [$stage getLocation] x y
+insert_driver [$data getNet] sg13g2_dlygate4sd1_1 reset_pin_hold [list $data] $x $y
+puts "eco: delay cell in front of [$stage getName]/D"
+
 # Repair
 # Slew, capacitance and fanout first, then setup, then hold at both corners. A new or
 # rerouted net has no extracted parasitics here, and a first ECO lost 0.4 ns on the

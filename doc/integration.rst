@@ -55,21 +55,21 @@ Clocks
 
 The block is timed with propagated clocks, and the timing models are written from the functional constraints with the clocks propagated through the block's trees. So each clock-to-output, setup and hold arc of a Liberty view includes the insertion delay. The port budgets in Interface (section Ports) count from the mean clock arrival at the block's registers. The constraints set each budget against the clock pin of the register that lies nearest that mean at each corner. The chip should therefore treat each clock pin as a sink with the mean arrival below as its latency, and bring the clock to the pixel engine's and the capture memory's port registers in step with it.
 
-.. table:: Clock arrival at the registers in ns, release run of commit 4950d56 (runs/2026-12-21-release-1.0.rst)
+.. table:: Clock arrival at the registers in ns, sign-off run of commit 3f7899b (runs/2026-12-23-release-1.2-signoff.rst)
 
    ============  ======  ==============  ============  =============  ===============
    Clock         Corner  Clock report,   Clock report  Sign-off mean  Port registers,
                          range           mean                         largest offset
    ============  ======  ==============  ============  =============  ===============
-   ``clk_core``  slow    3.278 to 3.652  3.520         3.448          0.151
-   ``clk_core``  typ     not reported    not reported  2.132          0.089
-   ``clk_core``  fast    1.405 to 1.560  1.498         1.411          0.051
-   ``clk_acq``   slow    1.068 to 1.274  1.238         1.215          0.149
-   ``clk_acq``   typ     not reported    not reported  0.753          0.092
-   ``clk_acq``   fast    0.456 to 0.540  0.524         0.495          0.059
+   ``clk_core``  slow    3.273 to 3.904  3.508         3.437          0.198
+   ``clk_core``  typ     not reported    not reported  2.126          0.118
+   ``clk_core``  fast    1.407 to 1.699  1.495         1.409          0.068
+   ``clk_acq``   slow    1.104 to 1.294  1.270         1.248          0.146
+   ``clk_acq``   typ     not reported    not reported  0.772          0.090
+   ``clk_acq``   fast    0.472 to 0.551  0.539         0.510          0.058
    ============  ======  ==============  ============  =============  ===============
 
-``scripts/clock_report.tcl`` reports the slow and fast corners only, with the latest (late-derated) arrival on the kit's nominal parasitics, over 8,377 ``clk_core`` and 1,197 ``clk_acq`` registers. Sign-off's mean is the midpoint of early and late arrival on each corner's parasitics, and it is the mean that the port budgets count from. Both leave clock gates and macros out. The last column is sign-off's largest distance of a port register (153 on ``clk_core``, 54 on ``clk_acq``) from that mean.
+``scripts/clock_report.tcl`` reports the slow and fast corners only, with the latest (late-derated) arrival on the kit's nominal parasitics, over 8,394 ``clk_core`` and 1,194 ``clk_acq`` registers. Sign-off's mean is the midpoint of early and late arrival on each corner's parasitics, and it is the mean that the port budgets count from. Both leave clock gates and macros out. The last column is sign-off's largest distance of a port register (153 on ``clk_core``, 54 on ``clk_acq``) from that mean.
 
 Resets
 ------
@@ -103,7 +103,7 @@ Scan
 
 Scan is full, in eight chains stitched in placement order. Seven are on ``clk_core`` and one on ``clk_acq``, so no chain crosses a domain. All chains start and end at the west edge, and each ``scan_out`` is driven by a buffer beside the chain's last flip-flop. In ``shift`` mode the tester holds ``scan_en`` and ``test_mode`` at 1 and drives both clocks at 25 MHz. ``scan_en`` is also the test enable of every clock gate, and ``test_mode`` takes each local reset straight from its pin, so the tester holds both reset pins high while it shifts. In functional mode the chip holds ``scan_en`` and ``test_mode`` at 0. Sign-off times the modes ``func`` and ``shift``. A capture cycle, with ``test_mode`` at 1 and ``scan_en`` at 0, is not timed as a separate mode.
 
-.. table:: Scan chains, release 1.2 at placement (runs/2026-12-23-release-1.2-layout.rst)
+.. table:: Scan chains, sign-off run of commit 3f7899b (runs/2026-12-23-release-1.2-signoff.rst)
 
    =====  ===============  ================  ============  ==========
    Chain  Input            Output            Clock         Flip-flops
@@ -118,35 +118,35 @@ Scan is full, in eight chains stitched in placement order. Seven are on ``clk_co
    7      ``scan_in[7]``   ``scan_out[7]``   ``clk_acq``   1,194
    =====  ===============  ================  ============  ==========
 
-The chain order is handed over with the views as ``pulse_compressor_scan_chains.txt``. The chains hold 9,588 flip-flops, 14 more than release 1.0's, so a shift program of 1.0 or 1.1 does not fit. The project's shift simulation has not yet run on a release 1.2 database.
+The chain order is handed over with the views as ``pulse_compressor_scan_chains.txt``. The chains hold 9,588 flip-flops, 14 more than release 1.0's, so a shift program of 1.0 or 1.1 does not fit. The project's shift simulation (``scripts/scan_shift_sim.sh``) passes through all eight chains on the final database of that run.
 
 Power
 -----
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. The macros' array supply ``VDDARRAY!`` is joined to ``VDD`` inside the block, so the chip brings no separate array supply. The block has no ring. Its supply pins are TopMetal1 straps that run north to south over the whole height, macros included, alternating ``VSS`` and ``VDD`` every 37.8 um. Inside, they reach the Metal1 rails of the rows, and over each macro they reach Metal5 straps that feed its pins.
 
-.. table:: TopMetal1 supply straps, from the LEF of the release run of commit 4950d56 (runs/2026-12-21-release-1.0.rst)
+.. table:: TopMetal1 supply straps, from the LEF of the sign-off run of commit 3f7899b (runs/2026-12-23-release-1.2-signoff.rst)
 
    =======  ======  =============================  =====  ==================
    Net      Straps  Centres, x (um)                Width  Extent, y (um)
    =======  ======  =============================  =====  ==================
    ``VSS``  57      23.68 to 4257.28, pitch 75.6   2.2    0 to 1088.64
    ``VDD``  56      61.48 to 4219.48, pitch 75.6   2.2    0 to 1088.64
-   ``VDD``  1       1898.60                        2.2    11.12 to 91.35
+   ``VDD``  1       1900.76                        2.2    11.12 to 91.35
    =======  ======  =============================  =====  ==================
 
 The chip's grid meets the straps from TopMetal2, which the block leaves empty. Sign-off's IR analysis assumes east-west TopMetal2 straps in ``VDD`` and ``VSS`` pairs at a pitch of 150 um, at the heights below, and feeds the block's grid at each crossing with a strap of the same net (``make power-sources`` writes these feed points from the power grid). A chip grid at other heights or at a wider pitch changes the block's drop, which must then be analysed again.
 
-.. table:: TopMetal2 crossings and static IR drop, release run of commit 4950d56 (runs/2026-12-21-release-1.0.rst)
+.. table:: TopMetal2 crossings and static IR drop, sign-off run of commit 3f7899b (runs/2026-12-23-release-1.2-signoff.rst)
 
    =======  ======================================  ===========  =================  ======================
    Net      TopMetal2 strap centres, y (um)         Feed points  Block's drop       Left of the 3%
    =======  ======================================  ===========  =================  ======================
-   ``VDD``  70, 220, 370, 520, 670, 820, 970        393          1.00 mV (0.083%)   2.917% (35.00 mV)
-   ``VSS``  80, 230, 380, 530, 680, 830, 980        399          0.98 mV (0.082%)   2.918% (35.02 mV)
+   ``VDD``  70, 220, 370, 520, 670, 820, 970        393          1.04 mV (0.087%)   2.913% (34.96 mV)
+   ``VSS``  80, 230, 380, 530, 680, 830, 980        399          1.14 mV (0.095%)   2.905% (34.86 mV)
    =======  ======================================  ===========  =================  ======================
 
-The drop is static, at 1.2 V with ideal supplies at the feed points and the power of the workload bench at typical, 132.4 mW. The last column is what remains of the specification's 3% a rail for the chip's grid up to the crossings.
+The drop is static, at 1.2 V with ideal supplies at the feed points and the power of the workload bench at typical, 132.8 mW. The last column is what remains of the specification's 3% a rail for the chip's grid up to the crossings.
 
 Layers and keep-outs
 --------------------
@@ -156,7 +156,7 @@ The block uses Metal1 to TopMetal1. Signals are routed on Metal2 to TopMetal1, a
 What the block's sign-off leaves to the chip
 --------------------------------------------
 
-.. table:: Checks at the block, release run of commit 4950d56 (runs/2026-12-21-release-1.0.rst)
+.. table:: Checks at the block, sign-off run of commit 3f7899b (runs/2026-12-23-release-1.2-signoff.rst)
 
    ===========================  ==============================================  ==============================
    Check                        At the block                                    Left to the chip
@@ -164,14 +164,14 @@ What the block's sign-off leaves to the chip
    DRC, main, front-end and     590 rules, no marker                            the chip's run, at the block's
    well tables                                                                  edges and over it
    DRC, the kit's extra tables  not run (``decks.extra_rules = false``, which   the chip's DRC, where it runs
-                                the release bar allows for a design of over     them
+                                sign-off allows for a design of over            them
                                 10,000 cells)
    Density and fill             not checked, and the GDS has no metal fill      fill and density over the
                                                                                 outline
    SRAM macros                  black boxes in DRC and LVS: their pins and the  the kit's layouts
                                 spacing to their metal are checked, not their
                                 insides
-   LVS                          247,678 instances, 70,426 nets and 217 ports    the chip's run
+   LVS                          248,476 instances, 71,371 nets and 217 ports    the chip's run
                                 compared, SRAMs as black boxes
    Static IR drop               as in the table above                           the grid up to the crossings
    Current density in the grid  not judged                                      the chip's analysis

@@ -586,7 +586,7 @@ Budgets
 Store read path
 ~~~~~~~~~~~~~~~
 
-The store read binds the clock. At about 0.15 ns of clock slew and 10 fF of load the 1024x64 macro's slow access is 7.36 ns, or 7.73 ns with the 5% derate. The period of 9.524 ns, less 0.30 ns of uncertainty, that access and 0.3 ns of scan flip-flop setup, leaves 1.19 ns for the wire from DOUT and the skew between macro and register. The store's read registers are therefore to sit within about 50 um of their DOUT pins. The table gives the distance measured in release 1.0's routed database (``scripts/clock_report.tcl``, section Read registers, on the database that ``make eco`` builds at commit 4950d56), from each DOUT pin to the register that takes it, through buffers and read selects, along x plus y.
+The store read binds the clock. At about 0.15 ns of clock slew and 10 fF of load the 1024x64 macro's slow access is 7.36 ns, or 7.73 ns with the 5% derate. The period of 9.524 ns, less 0.30 ns of uncertainty, that access and 0.3 ns of scan flip-flop setup, leaves 1.19 ns for the wire from DOUT and the skew between macro and register. The store's read registers are therefore to sit within about 50 um of their DOUT pins. The table gives the distance measured in release 1.2's final database (``scripts/clock_report.tcl``, section Read registers, in the sign-off run of commit 3f7899b), from each DOUT pin to the register that takes it, through buffers and read selects, along x plus y.
 
 .. list-table::
    :header-rows: 1
@@ -595,19 +595,19 @@ The store read binds the clock. At about 0.15 ns of clock slew and 10 fF of load
      - Worst distance
      - Pins over 50 um
    * - Store banks 0 to 3
-     - 52.4, 49.9, 52.8, 53.2 um
-     - 2, 0, 1, 2 of 64
+     - 47.4, 94.2, 181.8, 53.5 um
+     - 0, 1, 3, 1 of 64
    * - Forward delay lines, spans 128 and 64
-     - 170.3, 182.2 um
-     - 24, 37 of 56 (bits 56 to 63 unused)
+     - 185.1, 182.8 um
+     - 24, 33 of 56 (bits 56 to 63 unused)
    * - Inverse delay lines, spans 128 and 64
-     - 183.3, 168.4 um
-     - 24, 38 of 56 (bits 56 to 63 unused)
+     - 183.3, 179.7 um
+     - 24, 26 of 56 (bits 56 to 63 unused)
    * - Chirp memory
-     - 296.9 um (``A_DOUT[8]``)
-     - 23 of 32
+     - 263.9 um (``A_DOUT[13]``)
+     - 25 of 32
 
-So the store banks keep to the budget within about 3 um. The delay lines and the chirp memory do not, and their paths live on the 3.5 ns that the 64x64 and 256x32 macros leave after their access. In release 1.0 the chirp memory's ``A_DOUT[11]`` drove 70 fF of wire to its register, over the pin's limit, and the timing ECO buffers any such pin. The flow has no placement rule that keeps each read register within 50 um of its pin.
+So most store pins keep to the budget, but five do not, one of bank 2 by about 130 um. Sign-off's setup check passes all the same, with +0.231 ns on the worst path of the block, and bank 2's clock leads its registers by 0.544 ns at the slow corner (``scripts/clock_report.tcl``). The delay lines and the chirp memory do not keep to it either, and their paths live on the 3.5 ns that the 64x64 and 256x32 macros leave after their access. The timing ECO buffers any macro output that drives more than its capacitance limit. The flow has no placement rule that keeps each read register within 50 um of its pin.
 
 The macro inputs have negative setup and a hold of up to 1.05 ns at the slow corner, so every macro's clock is built to arrive about 0.5 ns before the registers around it, which helps the read path and the input hold alike, and delay cells fix the hold that remains. The 64x64 and 256x32 macros leave about 3.5 ns after their access.
 

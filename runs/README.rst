@@ -3,7 +3,7 @@ Runs
 
 Each run is named by its date and what it tried. Figures are at the slow corner (1.08 V, 125 C) with 5% OCV derates and 0.3 ns of setup uncertainty, from the flow's own timing report, with ideal clocks before the tree. Area is standard-cell area without the macros.
 
-``signoff.csv`` holds the figures of the last whole sign-off run with ``--record`` of each configuration: for ``pulse_compressor`` the second build of ``2026-12-21-clean-signoff.rst``, and for ``pulse_compressor_1_1`` run 6 of ``2026-12-22-eco-1.1-timing.rst``. The release run (``2026-12-21-release-1.0.rst``) compared its figures with it, and all 19 items of that comparison passed. It is generated: ``signoff run signoff/pulse_compressor.toml --record`` writes it, and ``make signoff`` runs that command. Its ``pulse_compressor`` rows are release 1.0's until a whole sign-off run of release 1.2 records its own.
+``signoff.csv`` holds the figures of the last whole sign-off run with ``--record`` of each configuration: for ``pulse_compressor`` release 1.2's sign-off run, and for ``pulse_compressor_1_1`` run 6 of ``2026-12-22-eco-1.1-timing.rst``. Release 1.0's release run (``2026-12-21-release-1.0.rst``) compared its figures with the record of that time, and all 19 items of that comparison passed. It is generated: ``signoff run signoff/pulse_compressor.toml --record`` writes it, and ``make signoff`` runs that command. Its ``pulse_compressor`` rows now come from the sign-off run of commit 3f7899b (``2026-12-23-release-1.2-signoff.rst``), the first whole run of release 1.2 to pass.
 
 .. list-table::
    :header-rows: 1
@@ -233,3 +233,21 @@ Each run is named by its date and what it tried. Figures are at the slow corner 
      - 0
      - 57 router markers, sign-off DRC not run
      - 1,122,607 (placement)
+   * - `2026-12-23 release 1.2 sign-off, first run <2026-12-23-release-1.2-signoff.rst>`_
+     - 4dbab39, ``make signoff``
+     - sign-off, SIGNOFF FAIL (hold in ``shift`` at fast, IR feed points)
+     - +0.231
+     - 0
+     - -0.017 (fast, ``shift``)
+     - 0
+     - pass (main, front-end and well tables), 0 router markers
+     - 1,202,954
+   * - `2026-12-23 release 1.2 sign-off, second run <2026-12-23-release-1.2-signoff.rst>`_
+     - 3f7899b, ``make signoff``
+     - sign-off, SIGNOFF PASS
+     - +0.231
+     - 0
+     - +0.0075 (fast)
+     - 0
+     - pass (main, front-end and well tables), 0 router markers
+     - 1,202,969

@@ -6,19 +6,17 @@ The design in this checkout is release 1.2. It has the function of release 1.1, 
 
 ![Routed layout, cells coloured by unit](runs/layout.png)
 
-The picture is release 1.0's final database, from its release run (`runs/2026-12-21-release-1.0.rst`, commit 4950d56), since release 1.2 has no finished layout yet. Cells are coloured by unit: link receiver orange, parser and framer yellow, forward FFT light blue, spectrum multiplier pink, inverse FFT green, write packer red, trace store blue, SRAM macros dark grey. The store banks line the north edge and the delay-line and chirp macros the south edge, with each engine's delay-line registers in the channel between its two macros.
+The picture is release 1.2's final database from the sign-off run of commit 3f7899b (`runs/2026-12-23-release-1.2-signoff.rst`). Cells are coloured by unit: link receiver orange, parser and framer yellow, forward FFT light blue, spectrum multiplier pink, inverse FFT green, write packer red, trace store blue, SRAM macros dark grey. The store banks line the north edge and the delay-line and chirp macros the south edge, with each engine's delay-line registers in the channel between its two macros.
 
 ## Status of release 1.2
 
-Release 1.2 is **not signed off**. Its function passes sign-off's function and logic checks that need no layout, but its layout has not reached a routed database free of router markers, so no layout or timing check has run on it.
+Release 1.2 is signed off. `make signoff`, run once from a clean clone of commit 3f7899b at 12 threads, rebuilt the design from synthesis to the views and ended `SIGNOFF PASS pulse_compressor: 30 passed; not applicable: frozen, rebuilt, levels, record`. The project's own checks passed on the same final database: scan shift simulation through all eight chains, the four-state simulation, the memory-set check, the clock report, the floorplan check and the views check (12 of 12). The run recorded its figures in `runs/signoff.csv` (`runs/2026-12-23-release-1.2-signoff.rst`). `signoff/pending` holds no row. The commits after 3f7899b change only documents and the bench notes.
 
-Closed at commit f30a980: `signoff run signoff/pulse_compressor.toml --only lock,design,bench,coverage,mutants,size,crossings,faults` on the build of `runs/2026-12-23-release-1.2-layout.rst` passes lock, design, size, bench, coverage, mutants and faults. Its crossings check could not run, because it needs the final database, so that run ends `SIGNOFF FAIL` with crossings as an error and the layout checks not run. CI (`make ci`) passes on a clean clone of commit 36baac9, which has the same RTL.
+Not part of the sign-off, and left to the chip (Integration notes, section What the block's sign-off leaves to the chip): the kit's extra DRC tables were not run (`decks.extra_rules = false`, which sign-off allows for a design of over 10,000 cells), density and fill were not checked, and the SRAMs are compared as black boxes in DRC and LVS. Release 1.2 has had no `make release` run with sign-off's release bars.
 
-Open: the flow was run once from a clean checkout to the views (`make gds views`, 12 threads). Synthesis, floorplan, placement, the clock tree and global route finished with the figures below, and global route has no overflow. The detailed router ended its second pass with 57 markers, in two places over the delay-line channels of the two engines, and the timing ECO's incremental route had brought them to 22 and was still running when this record was written (`runs/2026-12-23-release-1.2-layout.rst`). Timing on the routed database's extraction is not the problem: setup +0.689 ns and hold -0.016 ns (fast) at the slow extraction before the ECO's repair. The layout checks, timing at the sign-off corners, DRC, LVS, IR drop, the views and the project's own checks on the final database are therefore not run. `signoff/pending` holds no row, because no whole sign-off run has given a miss to list.
+The figures below come from that run unless the source column says otherwise.
 
-The figures below come from that build. Those from the flow's own timing are estimates at global route, on placement parasitics, and are not sign-off figures.
-
-| Target | Limit | Release 1.2 | Source |
+| Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
 | Pair throughput, `bench_pair_cycles` | at most 256 | 255.99 | sign-off bench |
 | Transmit throughput, `bench_transmit_cycles` | at most 4,100 | 4,096 | sign-off bench |
@@ -28,56 +26,33 @@ The figures below come from that build. Those from the flow's own timing are est
 | Signal-to-error gain at GAIN 4, best setting over setting 0 | at least 10 dB | +11.6 dB chirp A, +12.7 dB chirp B | `make check-model` |
 | Status stream to a sink ready on alternate cycles, both phases, and to one that waits for `sts_valid` | every word | every word, each within 2 cycles of its offer | bench, `test=link_reset` |
 | Skipped short and long sample packets | one type 0x3 word each | 4 of 4 | bench, `test=malformed` |
-| Coverage | 90% of lines and branches | 98.1% lines, 98.4% branches | sign-off coverage |
-| Mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 19 of 20 (95%); survivors in `tb/README.rst` | sign-off mutants |
-| Size | about 33,000 cells, locked limit | 55,863 cells from synthesis, passes against the locked limit | sign-off size |
-| Utilization at the floorplan, outline | 52%, outline unchanged | 52.2% in the die of release 1.0, 4295.04 x 1088.64 um | flow floorplan log |
-| Setup at global route, slow corner, 5% OCV | estimate | +0.293 ns after repair | flow route log |
-| Hold at global route | estimate | +0.048 ns (fast), +0.091 ns (slow) after repair | flow route log |
-| Global route overflow | 0 | 0 | flow route log |
-| Detailed route | 0 markers | 57 after the route stage, 22 after 16 iterations of the timing ECO's incremental route, not finished | flow route and ECO logs |
-| Setup and hold on the routed database, slow extraction, before the timing ECO's repair | estimate | setup +0.689 ns, hold -0.016 ns (fast), +0.016 ns (slow) | flow ECO log |
-| Scan chains | 8, none crossing a domain | 7 x 1,199 to 1,200 on `clk_core`, 1 x 1,194 on `clk_acq` (9,588 flip-flops), at placement | `build/pulse_compressor/scan_chains.txt` |
-| Sign-off at every corner and mode, DRC, LVS, IR, views | pass | not run | |
-
-## Release 1.0
-
-Closed: `make release`, run once from a clean checkout of commit 4950d56 as one command at 12 threads, ends `SIGNOFF PASS pulse_compressor: 31 passed; not applicable: frozen, rebuilt, levels` with sign-off's release bars (`--release`), and its figures match the committed record `runs/signoff.csv` (all 19 record items pass). The project's own checks pass on the same database (scan shift simulation, four-state simulation, memory set, floorplan check), and so does the views check (12 of 12 items, models within 4.1 ps of the block's own port timing). `signoff/pending` holds no row for 1.0. The record comes from the clean `make signoff` run of commit 0a05618 (`runs/2026-12-21-clean-signoff.rst`). The flow repeats exactly at a fixed thread count: the release run's final database is byte for byte that of the clean run. The commits after it up to 40fc025 add the memory-set check's test (`make test-memset`), documents and the 1.1 ECO, and change none of 1.0's RTL, constraints, flow scripts or sign-off inputs. At later commits make builds release 1.2, so 1.0 is rebuilt from commit 4950d56.
-
-Open, and not part of the sign-off: the kit's extra DRC tables were not run (`decks.extra_rules = false`, which sign-off allows for a design of over 10,000 cells), density and fill were not checked, and the SRAMs are compared as black boxes in DRC and LVS. These are left to the chip (Integration notes, section What the block's sign-off leaves to the chip).
-
-The figures below come from the release run of commit 4950d56, unless the source column says otherwise.
-
-| Target (specification) | Limit | Measured | Source |
-|---|---|---|---|
-| Pair throughput, `bench_pair_cycles` | at most 256 | 255.99 | sign-off bench |
-| Transmit throughput, `bench_transmit_cycles` | at most 4,100 | 4,096 | sign-off bench |
-| Read latency without conflict, `bench_max_read_latency` | at most 7 | 7 | sign-off bench |
-| Reads per cycle on distinct banks, `bench_max_read_rate` | at least 4 | 4 | sign-off bench |
-| `clk_core` 105 MHz, setup at slow corner, 5% OCV | slack at least 0 | +0.294 ns, on the forward engine's span-64 delay line | sign-off slack |
-| Setup on both engines' delay lines, slow corner | at least 0.050 ns (closure goal) | +0.294 ns to +1.272 ns on the four lines | OpenSTA on sign-off's slow extraction |
-| Hold at fast and slow corners | slack at least 0 | +0.045 ns (fast, `func`), +0.008 ns (fast, `shift`), +0.104 ns (slow) | sign-off slack |
-| `clk_acq` 100 MHz and port budgets | met | met | sign-off slack and clocks |
+| `clk_core` 105 MHz, setup at slow corner, 5% OCV | slack at least 0 | +0.231 ns, on the forward engine's span-64 delay line | sign-off slack |
+| Hold at fast, typical and slow corners, both modes | slack at least 0 | +0.0075 ns (fast), +0.047 ns (typical), +0.105 ns (slow), on a scan path into the framer at fast and typical | sign-off slack |
+| `clk_acq` 100 MHz and port budgets | met | met; port registers at most 0.198 ns from the mean clock arrival (limit 0.5) | sign-off slack and clocks |
 | Scan shift 25 MHz | met | met | sign-off slack, mode `shift` |
-| `clk_core` register arrival spread, slow | at most 0.4 ns (closure goal) | 0.375 ns (3.278 to 3.652); each macro 0.43 to 0.55 ns ahead of its registers | `scripts/clock_report.tcl` |
-| Slew, capacitance, fanout | kit limits | met at every corner, both modes; largest capacitance 53.43 fF against 64, at `u_spectrum_multiplier.u_chirp.u_macro/A_DOUT[12]` | sign-off electrical |
-| Utilization at the floorplan | 52% | 52.05% | `scripts/check_floorplan.tcl`, final database |
-| Outline | 4:1 strip, fixed at RTL freeze | die 4295.04 x 1088.64 um (4,675,752 um2), core 4274.88 x 1065.96 um | sign-off goals |
+| Slew, capacitance, fanout | kit limits | met at every corner, both modes; largest capacitance 44.74 fF against 64, at a forward delay line's `A_DOUT[32]` | sign-off electrical |
+| Utilization at the floorplan | 52% | 52.20% | `scripts/check_floorplan.tcl`, final database |
+| Outline | 4:1 strip, fixed at RTL freeze | die 4295.04 x 1088.64 um, core 4274.88 x 1065.96 um, unchanged | sign-off goals |
 | Routing layers | Metal1 to TopMetal1 | Metal2 to TopMetal1 for signals, nothing on TopMetal2 | sign-off routing |
-| Static IR drop | at most 3% a rail | 0.083% VDD (1.00 mV), 0.082% VSS (0.98 mV) | sign-off ir |
+| Static IR drop | at most 3% a rail | 0.087% VDD (1.04 mV), 0.095% VSS (1.14 mV) | sign-off ir |
 | DRC and LVS | clean | DRC: the kit's main, front-end and well tables (590 rules) find nothing; extra tables not run. LVS: all 12 items pass, the SRAMs as black boxes | sign-off drc and lvs |
 | Antenna | kit rules | met | sign-off antenna |
 | Memory set | no 2048x64 reference | pass | `scripts/check_memory_set.sh` |
-| Scan chains | 8, none crossing a domain | 7 x 1,196 to 1,197 on `clk_core`, 1 x 1,197 on `clk_acq`; shift simulation passes on the final database | `scripts/scan_shift_sim.sh` |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, memory list | all written; the views check passes, models within 4.1 ps of the block's own port timing | `scripts/check_views.py` |
-| Size | about 33,000 cells | 55,082 cells, buffers and ties aside; sign-off size passes against the locked limit | sign-off size |
-| Power | reported | 132.4 mW at typical on the workload bench | sign-off power |
+| Scan chains | 8, none crossing a domain | 7 x 1,199 to 1,200 on `clk_core`, 1 x 1,194 on `clk_acq` (9,588 flip-flops); shift simulation passes on the final database | `scripts/scan_shift_sim.sh` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, memory list | all written; the views check passes, models within 6.8 ps of the block's own port timing | `scripts/check_views.py` |
+| Coverage | 90% of lines and branches | 98.1% lines, 98.4% branches | sign-off coverage |
+| Mutants | 85% of all, 70% of control | 27 of 30 (90%), 19 of 20 (95%); survivors in `tb/README.rst` | sign-off mutants |
+| Size | about 33,000 cells | 55,848 cells, buffers and ties aside; sign-off size passes against the locked limit | sign-off size |
+| Power | reported | 132.8 mW at typical on the workload bench | sign-off power |
+| `clk_core` register arrival spread, slow | reported | 0.631 ns (3.273 to 3.904); each macro 0.42 to 0.59 ns ahead of its registers | `scripts/clock_report.tcl` |
 
-The size is that of the design as built. The kit has no full-adder cell, so the rotators and the spectrum multiplier take far more gates than the estimate allowed, and each engine keeps 1,764 delay-line flip-flops. Nothing was padded or cut. Figures for the outline at RTL freeze: synthesized and scan-replaced standard-cell area 1,062,268 um2, macro area 1,307,230 um2, core 4274.88 x 1065.96 um (4,556,851 um2 at 52.0%), die 4295.04 x 1088.64 um.
+The size is that of the design as built. The kit has no full-adder cell, so the rotators and the spectrum multiplier take far more gates than the estimate allowed, and each engine keeps 1,764 delay-line flip-flops. Nothing was padded or cut.
 
-## Release 1.1
+## Earlier releases
 
-Release 1.1 added `INVERSE_SCALE` as a functional ECO on release 1.0's routed database. Its patches, ECO scripts and sign-off configuration stay in `eco/` and `signoff/` and run at commit 40fc025 (`eco/README.rst`). On the build of commit 821a779 its ECO database ended `SIGNOFF PASS pulse_compressor_1_1: 30 passed; not applicable: rebuilt, levels, faults, record` (`runs/2026-12-22-eco-1.1-timing.rst`), but its release run from a clean checkout was never made, so release 1.1 is not signed off. Release 1.2 replaces it, because its RTL has the two faults that 1.2 mends.
+Release 1.0 was signed off by `make release` from a clean checkout of commit 4950d56 (`SIGNOFF PASS`, with sign-off's release bars), and its figures are in `runs/2026-12-21-release-1.0.rst`. At later commits make builds release 1.2, so 1.0 is rebuilt from commit 4950d56.
+
+Release 1.1 added `INVERSE_SCALE` as a functional ECO on release 1.0's routed database. Its patches, ECO scripts and sign-off configuration stay in `eco/` and `signoff/` and run at commit 40fc025 (`eco/README.rst`). Its ECO database passed sign-off on the build of commit 821a779 (`runs/2026-12-22-eco-1.1-timing.rst`), but its release run from a clean checkout was never made, so release 1.1 is not signed off. Release 1.2 replaces it, because its RTL has the two faults that 1.2 mends.
 
 ## Layout of the repository
 

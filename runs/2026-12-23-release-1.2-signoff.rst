@@ -6,7 +6,7 @@ The first layout of release 1.2 (``2026-12-23-release-1.2-layout.rst``) left the
 Cause
 -----
 
-The floorplan made TopMetal1 tracks at the platform's 2.28 um pitch. TopMetal1 wires are 1.64 um wide with 1.64 um spacing (3.28 um pitch in the technology LEF), so a wire on one of those tracks blocks both neighbours. The global router counts every track, so it took TopMetal1 to have about 1.4 times the capacity that the detailed router can use. The upper macro of each delay-line pair blocks Metal1 to Metal4, and its Metal5 is cut every 15 um by the macro grid's straps, so the wires from the channel registers up to the butterflies can cross it only on TopMetal1 or go round the macro ends.
+The floorplan made TopMetal1 tracks at the platform's 2.28 um pitch. TopMetal1 wires are 1.64 um wide with 1.64 um spacing (3.28 um pitch in the technology LEF), so a wire on one of those tracks blocks both neighbours. The global router counts every track, so it gave TopMetal1 1.66 times the capacity that it counts at the layer's own pitch (171,888 against 103,638 in the table below), which is more than the detailed router can use. The upper macro of each delay-line pair blocks Metal1 to Metal4, and its Metal5 is cut every 15 um by the macro grid's straps, so the wires from the channel registers up to the butterflies can cross it only on TopMetal1 or go round the macro ends.
 
 We read the global routes of the clock-tree database of commit 1e81818 twice in a separate OpenROAD session, once with the committed tracks and once with TopMetal1 tracks at 3.28 um, and counted the nets whose guides cross the middle of each upper macro. About 140 nets have pins both below and above each upper macro.
 
@@ -23,7 +23,7 @@ With the layer's own pitch the router sends the rest round the macro ends on Met
 Fix
 ---
 
-``flow/floorplan.tcl`` makes TopMetal1 tracks at 3.28 um (offset 1.64 um). ``flow/route.tcl`` also gives the antenna repair at global route a 30% ratio margin, because each net that the detailed wires still break costs a second pass of the detailed router.
+``flow/floorplan.tcl`` makes TopMetal1 tracks at 3.28 um (offset 1.64 um). ``flow/route.tcl`` also gives the antenna repair at global route a 30% ratio margin, because each net that the detailed wires still break costs a second pass of the detailed router. That margin did not spare the second pass in either run below (29 nets after the first pass), but with the tracks mended that pass took 4 iterations.
 
 First run
 ---------
